@@ -17,7 +17,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci model-check cases function synth units floorplan place \
-	early check-floorplan loops picture xcheck targets scan-sim signoff clean
+	early check-floorplan loops picture xcheck targets scan-sim sdc-values \
+	bump-sources gds signoff clean
 
 # Continuous integration
 ci: model-check function place early check-floorplan loops
@@ -72,8 +73,9 @@ xcheck:
 	scripts/xcheck.sh
 
 # Shift a pattern through every scan chain of the placed database
+SCAN_ODB ?= $(RESULTS)/3_place.odb
 scan-sim: place
-	python3 scripts/scan_shift_sim.py $(RESULTS)/3_place.odb --work $(BUILD)/scan_sim
+	python3 scripts/scan_shift_sim.py $(SCAN_ODB) --work $(BUILD)/scan_sim
 
 # Cell, area and clock targets, one corner per session
 TARGETS_ODB ?= $(RESULTS)/3_place.odb
@@ -85,9 +87,46 @@ targets:
 	done; \
 	exit $$status
 
-# Full sign-off run
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# Hold and transition values of both modes' constraints
+sdc-values:
+	for mode in func shift; do \
+	  python3 scripts/check_sdc_values.py constraints/esker_ec_$$mode.sdc \
+	    --hold-uncertainty-ps 5 --max-transition-ps 200 || exit 1; \
+	done
+
+# Bump feed points for the ir check, written from the floorplan
+BUMPS := signoff/esker_ec.bumps.toml
+bump-sources: floorplan
+	CHECK_ODB=$(RESULTS)/2_floorplan.odb SOURCES_FILE=$(BUILD)/bumps.toml \
+		openroad -exit -no_init scripts/bump_sources.tcl
+	cmp $(BUILD)/bumps.toml $(BUMPS) || \
+		{ echo "$(BUMPS) differs from the floorplan's bumps: copy $(BUILD)/bumps.toml over it"; exit 1; }
+
+# Every stage to GDS
+# Placement keeps the thread count of CI, so that both place alike. The later
+# stages take more threads, and repeat exactly at their own fixed count.
+ROUTE_CORES ?= 10
+gds: place
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
+
+# Full sign-off run and the project's own checks on the final database
+SIGNOFF_OUT := $(BUILD)/signoff/esker_ec
+FINAL_ODB := $(RESULTS)/6_final.odb
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory bump-sources || status=1; \
+	$(MAKE) --no-print-directory sdc-values || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB) || status=1; \
+	for corner in slow fast; do \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=$$corner CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_targets.tcl) \
+	    RUN_LOG_NAME_STEM=targets_final_$$corner || status=1; \
+	done; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

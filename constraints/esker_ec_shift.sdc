@@ -108,10 +108,10 @@ set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset.stage1*
 set_max_delay 1100 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_ring_reset.stage1*]
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset.stage1*]
 
-# ring_rst_n also resets the core end of the handshake through u_handshake_reset on clk, so only its wire
-# delay is bounded.
-set_max_delay 1100 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_handshake_reset.stage1*]
-set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_handshake_reset.stage1*]
+# ring_released carries the ring end's reset to the core end of the handshake through the two-flop
+# u_handshake_reset on clk, so only its wire delay is bounded.
+set_max_delay 1100 -ignore_clock_latency -from [get_cells ring_released*] -to [get_cells u_handshake_reset.stage1*]
+set_false_path -hold -from [get_cells ring_released*] -to [get_cells u_handshake_reset.stage1*]
 
 # Register handshake, ring to core
 set request [get_cells u_ring.reg_req*]

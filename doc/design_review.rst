@@ -4,8 +4,9 @@ Esker-EC design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Each finding
 below has its failing case, its severity, the fix or the reason for none,
-and the test or run that covers it. Findings R13 onward were found while the
-specification and the units were written.
+and the test or run that covers it. Findings R13 to R17 were found while the
+specification and the units were written, and R18 to R23 in a second review
+of the plan against the built design.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +46,10 @@ specification and the units were written.
        reads zero with a good status, or the access is repeated after the
        reset.
      - high
-     - The core end of the handshake is reset by ``ring_rst_n`` synchronized
-       into the core clock, answers with status 1 while the core is in reset,
-       and drops the acknowledge only after the request falls.
+     - The core end of the handshake is reset from the ring domain's reset,
+       synchronized into the core clock (see R23), not by ``rst_n``. It
+       answers with status 1 while the core is in reset, and drops the
+       acknowledge only after the request falls.
      - Bench run ``test=core_reset``: a core reset in mid-access, and a
        register access in the first cycle after each reset ends.
    * - R4
@@ -183,3 +185,72 @@ specification and the units were written.
      - None. No tile of practical size comes near it, and the specification
        states the limit.
      - Not tested: a bench run of that length would take minutes.
+   * - R18
+     - A saved CDF word carries its symbol counter. A context manager that
+       stores the image and loads it for a tile of the next frame would start
+       a four-symbol context at count 32, adapting with a shift of 7, while
+       the decoder starts at 0 with a shift of 5, so the tile decodes wrongly
+       from that context's second use.
+     - high
+     - The context port clears the counter of every CDF as it loads an
+       image, and the specification lists the words that hold a counter.
+       The reference model does the same.
+     - Bench run ``test=random +case=random2``, whose later tiles are loaded
+       with the image saved after the tile before, counters included. Every
+       case's load images carry nonzero counters.
+   * - R19
+     - The ring has no flow control. If a node returned its response in a
+       later slot, it would collide with a packet for another node passing
+       at that moment, and two quick accesses to one node would find the
+       handshake busy.
+     - medium
+     - Already handled. A response leaves in its own request's three slots,
+       so it never meets another packet, and a request that finds the
+       handshake busy is answered with status 2. The interface document now
+       states both.
+     - Bench run ``test=ring``: a request for a downstream node and a
+       passing response directly behind a request to this node, and
+       back-to-back requests to this node.
+   * - R20
+     - The next tile's first block, already buffered, could be coded with
+       the old tile's CDFs while they are being saved, so both the saved
+       image and the new tile would be wrong.
+     - high
+     - Already handled. A lane starts a tile only after a load that follows
+       the end of its previous tile, and a load waits until the last symbol
+       has been written back. The interface document now states that the
+       save must precede that load.
+     - Bench run ``test=context``: the next tile's block waits 2,000 cycles
+       behind a held save and load with no byte out, then codes correctly.
+   * - R21
+     - After a core reset in the middle of a block, a sender that is not
+       reset carries on with the block's remaining beats, and the input stage
+       would take the first of them as a new block and lose every later
+       block boundary.
+     - high
+     - Descriptor bit 16 marks a block's first beat. Wherever the input
+       stage expects a first beat, it drops beats without it.
+     - Bench run ``test=core_reset``: a reset 40 beats into a 128-beat
+       block, the sender carrying on with the cut block, then the next
+       block coded correctly.
+   * - R22
+     - A sink that holds one lane's ready until the other lane's tile ends
+       can hang the block, because the stream stalls on a block for the held
+       lane and the other lane starves.
+     - medium
+     - The interface document states that the sink and the context manager
+       must serve each lane without waiting for the other.
+     - Bench run ``test=backpressure``: lane 1 held, lane 0 codes until the
+       stream stalls, then both lanes complete correctly.
+   * - R23
+     - The core end of the handshake was reset from the pin through its own
+       synchronizer. A ring reset of two ring cycles released it while the
+       ring end, whose reset lags by a ring cycle, still held the request,
+       so a write was performed a second time.
+     - medium
+     - The core end's reset now comes from a ring-clock register that
+       follows the ring end's reset, so the core end leaves reset only after
+       the request has been withdrawn.
+     - Bench run ``test=ring_reset``: resets of one and two ring cycles cut
+       a write of ``ERRORS``, and an error that arrives between the write and
+       its repeat must survive.

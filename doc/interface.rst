@@ -217,7 +217,15 @@ limited to 32. A 4x4 block takes two beats and every transform with a
 dimension of 32 or 64 in both directions takes 128.
 
 ``coef_desc`` is sampled with the first beat of each block and ignored on
-the other beats.
+the other beats, apart from its ``first`` bit. That bit must be set on the
+first beat of every block and clear on every other beat. Whenever the input
+stage expects the first beat of a block, it takes and drops each beat whose
+``first`` bit is clear. Such a beat is dropped at once, whatever its
+descriptor holds, without waiting for room in a lane and without setting a
+bit in ``ERRORS``. A sender that is not reset with the core can
+therefore carry on after a core reset without knowing where the reset cut
+its stream. The beats left of the cut block are dropped, and coding resumes
+with the next block.
 
 .. list-table:: Block descriptor
    :header-rows: 1
@@ -251,7 +259,10 @@ the other beats.
    * - 15
      - ``tile_last``
      - the block is the last of its tile
-   * - 31:16
+   * - 16
+     - ``first``
+     - set on the first beat of a block, clear on the others
+   * - 31:17
      - reserved
      - send as 0
 
@@ -278,9 +289,10 @@ with no nonzero coefficient is coded as a single all-zero symbol.
 
 ``coef_ready`` falls at the fourth rising edge of ``clk`` after ``rst_n``
 falls and rises at the fourth after it rises (one edge later if ``rst_n``
-changes within the setup window). Beats taken before it falls are dropped,
-and after a reset the stream must start again with the first beat of a
-block. ``coef_desc[31:16]`` is ignored.
+changes within the setup window). Beats taken before it falls are dropped.
+After the reset the stage drops beats until one has its ``first`` bit set,
+so the block that the reset cut is lost and the next one is coded.
+``coef_desc[31:17]`` is ignored.
 
 A beat with both words nonzero costs one more cycle only when the lane's
 two-word write queue already holds a word. A block is ready for its lane
@@ -300,6 +312,13 @@ range coder's output for that tile, carries resolved.
 A lane holds its beats while ``laneN_ready`` is low, for any length of
 time, and then stops coding once its output buffer is full. The other lane
 is not affected until the input stream stalls on a block for the held lane.
+From then on neither lane gets new blocks. The sink must therefore take each
+lane's bytes without waiting for progress on the other lane. A sink that
+holds ``lane1_ready`` low until it sees ``lane0_last``, for example, can
+hang both lanes, since the block that stalls the stream may belong to lane 1
+while lane 0 needs further blocks to end its tile. The same holds for the
+context manager, which must serve each lane's saves and loads without
+waiting for the other lane.
 ``laneN_valid`` is low while the core is in reset, and bytes of a tile that
 was being coded when the reset came are lost.
 
@@ -328,7 +347,10 @@ word on ``ctx_in`` starts each transfer.
      - send as 0
 
 A load is the command word followed by the 896 words of a CDF image on
-``ctx_in``. A save is the command word alone on ``ctx_in``, after which the
+``ctx_in``. The port writes 0 into the counter of every CDF as it loads the
+image, because AV1 starts each tile with every counter at 0. An image that
+was saved at the end of one tile can thus be loaded as it stands for the
+next. A save is the command word alone on ``ctx_in``, after which the
 896 words of the lane's image come out on ``ctx_out``. The image format and
 the place of every CDF in it are given in the specification. A command word
 with a reserved ``op`` is taken and dropped, and sets its bit in
@@ -349,8 +371,11 @@ The ready is registered at the pin and cannot refuse a command by its lane,
 which is why the command itself is taken at once. In
 the other direction a lane that is idle and holds a block does not start
 until a load of it has finished, so blocks may arrive before or after their
-tile's load. A save of an idle lane returns the banks as the last tile left
-them, or as loaded if no tile has been coded since. A second load before a
+tile's load. The first block of the next tile therefore waits, however
+early it arrives, until the context manager has saved the finished tile's
+CDFs and loaded the next image, and the save must come before that load. A save of an idle lane returns the banks as the last tile left
+them, or as loaded (with every counter cleared) if no tile has been coded
+since. A second load before a
 tile replaces the first. The other lane codes normally throughout.
 
 A lane's loaded flag, and with it the right to start a tile, rises two
@@ -411,8 +436,8 @@ status, and the data. The data of a read response is the register's value
 and that of a write response is the data written. A request arriving with
 ``hops`` greater than 1 leaves with ``hops`` decremented and is otherwise
 unchanged. Responses, reserved kinds, and requests that arrive with
-``hops`` 0 pass unchanged. A busy response carries the request's own data
-flits, and a read answered with status 1 or 3 carries 0. A write response
+``hops`` 0 pass unchanged. A busy response to a read or a write carries the
+request's own data flits, and a read answered with status 1 or 3 carries 0. A write response
 always carries the data written.
 
 A flit moves through the node in eight register stages, so a flit sampled
@@ -426,7 +451,9 @@ which takes about six ring cycles to complete and as long again to return
 to idle. A request that reaches the node while the previous access is still
 in its handshake is not performed and is answered with status 2. A request
 whose first flit comes nine or more ring cycles after that of the previous
-request is served. The handshake needs ``clk`` at about 150 MHz or faster,
+request taken by this node is served. A response leaves in the three slots of its own
+request, so it never meets another packet, and the ring may carry requests
+for several nodes at once. The handshake needs ``clk`` at about 150 MHz or faster,
 so register accesses are not served in the ``shift`` mode. A request that reaches the core while it is in reset
 is not performed and is answered with status 1. The handshake completes
 normally across a core reset, so an access is never lost or repeated.
@@ -438,7 +465,10 @@ the node drops every flit until the next one marked ``ring_in_first``, so
 the tail of a packet cut by the reset is never decoded as a packet of its
 own. A packet that had partly left when the reset took effect leaves
 shortened. The handshake returns to idle on both sides, an access in
-progress is lost without a response, and coding goes on. A flit that
+progress is lost without a response, and coding goes on. Such an access is
+performed at most once, whatever the length of the reset, because the core
+end of the handshake leaves reset only after the ring end has withdrawn
+the request. A flit that
 arrives in the first full ring cycle after ``ring_rst_n`` rises is kept,
 and one that arrives in the cycle that holds the rise may be kept or
 dropped. Registers keep their values across a ring reset.

@@ -118,8 +118,9 @@ After coding value ``s`` it adapts as in AV1:
   ``icdf[i] >> rate`` when ``i >= s``;
 * the counter counts up to 32 and stays there.
 
-A loaded counter must be at most 32. A larger one never counts and adapts at
-the slowest rate.
+The context port clears the counter of every CDF as it loads an image, so a
+tile always starts counting from 0. A save returns the counters as the tile
+left them.
 
 Every symbol that uses the CDF after it sees the adapted values, however
 close it follows.
@@ -169,6 +170,12 @@ two or three consecutive words, word ``k`` holding record bits
 takes one word, ``eob_pt_16`` to ``eob_pt_256`` two, and ``eob_pt_512`` and
 ``eob_pt_1024`` three. The words of a CDF therefore always lie in different
 banks and are read in one cycle.
+
+A counter lies only in the first word of its CDF. On a load the context
+port clears bits 5:0 of every word except the later words of the
+``eob_pt`` CDFs, which are the even words from 66 to 104 and words 106,
+107, 109, 110, 112, 113, 115 and 116. The spare words are cleared in the
+same way.
 
 .. list-table:: CDF image
    :header-rows: 1
@@ -527,8 +534,14 @@ and a two-flop ``esker_reset_sync`` in its own domain. Every register then
 uses a synchronous, active-high reset. The core reset reaches its flops
 through a pipelined tree of one register stage for each lane and each unit,
 because one net cannot reach every flop of a 330 um strip in one cycle.
-The core end of the register handshake is reset by ``ring_rst_n``,
-synchronized into the core clock by a third ``esker_reset_sync``.
+The core end of the register handshake is reset from the ring domain. A
+ring-clock register (``ring_released``) follows the ring node's synchronized
+reset, and a third ``esker_reset_sync`` carries it into the core clock. The
+core end therefore enters reset after the ring end and leaves it at least a
+ring cycle and two core cycles after the ring end, by which time the ring end
+has cleared ``reg_req``. Synchronized from the pin instead, a reset of two
+ring cycles could release the core end while ``reg_req`` was still high,
+and a write would be performed twice.
 
 A clock gate (``esker_clock_gate``) stops each lane's pipeline and CDF
 banks when the lane has nothing to do, and another stops the context port's

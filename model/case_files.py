@@ -13,6 +13,7 @@ def expect(condition, message):
         raise AssertionError(message)
 
 
+FIRST_BEAT = 1 << 16
 FILES = ["counts.hex", "beats.hex", "load0.hex", "load1.hex", "save0.hex", "save1.hex",
          "bytes0.hex", "bytes1.hex"]
 
@@ -32,10 +33,14 @@ def read_case(folder):
     beats = read_hex(os.path.join(folder, "beats.hex"), 40)
     blocks, index = [], 0
     while index < len(beats):
-        block = Block.from_descriptor(beats[index] >> 128)
+        descriptor = beats[index] >> 128
+        expect(descriptor & FIRST_BEAT, "beat %d starts a block without its first bit" % index)
+        block = Block.from_descriptor(descriptor)
         count = block.area() // 8
-        for beat in beats[index:index + count]:
-            expect(beat >> 128 == beats[index] >> 128, "descriptor changes within a block")
+        for offset, beat in enumerate(beats[index:index + count]):
+            first = FIRST_BEAT if offset == 0 else 0
+            expect(beat >> 128 == descriptor & ~FIRST_BEAT | first,
+                   "beat %d: descriptor or first bit differs within a block" % (index + offset))
             for i in range(8):
                 value = (beat >> (16 * i)) & 0xFFFF
                 block.coefficients.append(value - 0x10000 if value & 0x8000 else value)

@@ -9,10 +9,11 @@ from .range_coder import ReferenceEncoder, interval_bounds
 from .tile_coder import CdfStage
 
 class Case:
-    def __init__(self, name, blocks, images):
+    def __init__(self, name, blocks, images, chain=False):
         self.name = name
         self.blocks = blocks
         self.images = images
+        self.chain = chain
 
 
 # Initial CDFs
@@ -212,7 +213,7 @@ def golomb_block(rng, lane):
     return block
 
 
-def build_random(name, seed, style, tiles):
+def build_random(name, seed, style, tiles, chain=False):
     rng = random.Random(seed)
     lanes = [[], []]
     combos = [(tx_size, tx_class) for tx_size in range(t.TX_SIZES)
@@ -240,7 +241,7 @@ def build_random(name, seed, style, tiles):
     for lane in (0, 1):
         split_tiles(rng, lanes[lane], tiles[lane])
     blocks = interleave(rng, lanes)
-    return Case(name, blocks, images_for(rng, blocks, style))
+    return Case(name, blocks, images_for(rng, blocks, style), chain)
 
 
 # Carry runs shaped through the sign bits (a count of 0 runs to the end of the block)
@@ -425,7 +426,7 @@ def build_reserved():
 BUILDERS = {
     "workload": build_workload,
     "random": lambda: build_random("random", 7007, {"extreme": 0.25}, (4, 3)),
-    "random2": lambda: build_random("random2", 8008, {"extreme": 0.4, "skewed": 0.5}, (3, 5)),
+    "random2": lambda: build_random("random2", 8008, {"extreme": 0.4, "skewed": 0.5}, (3, 5), chain=True),
     "carry": build_carry,
     "onedim": build_onedim,
     "lane_order": build_lane_order,

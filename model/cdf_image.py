@@ -102,6 +102,25 @@ def unpack_record(words, symbols):
 
 
 # Adaptation
+def continuation_words(layout=IMAGE_LAYOUT):
+    """Image words after the first of a multi-word CDF, which hold no counter."""
+    words = set()
+    for _name, first, count, each, _symbols in layout:
+        for index in range(count):
+            start = first + index * each
+            words.update(range(start + 1, start + each))
+    return frozenset(words)
+
+
+CONTINUATION_WORDS = continuation_words()
+
+
+def loaded_image(image):
+    """The image as a load leaves it in the banks, with every counter cleared."""
+    mask = ~((1 << COUNTER_BITS) - 1)
+    return [word if index in CONTINUATION_WORDS else word & mask for index, word in enumerate(image)]
+
+
 def adaptation_rate(counter, symbols):
     log2_symbols = symbols.bit_length() - 1
     return 3 + (counter > 15) + (counter > 31) + min(log2_symbols, 2)

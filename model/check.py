@@ -11,8 +11,8 @@ from . import av1_tables as t
 from .binarizer import Block, LevelMap, binarize
 from .cases import BUILDERS, extreme_icdf, random_coefficients, random_image
 from .cdf_image import (ALL_ZERO, BYPASS, BYPASS_ICDF, COEFF_BASE, COEFF_BASE_EOB, COEFF_BR, DC_SIGN,
-                        EOB_EXTRA, EOB_PT, IMAGE_LAYOUT, ImageMapError, adapt,
-                        adaptation_rate, check_image_map, pack_record, record_words,
+                        CONTINUATION_WORDS, EOB_EXTRA, EOB_PT, IMAGE_LAYOUT, ImageMapError, adapt,
+                        adaptation_rate, check_image_map, loaded_image, pack_record, record_words,
                         unpack_record)
 from .case_files import FILES, check_coverage, decode_case, expect
 from .generate_cases import DEFAULT_OUTPUT, generate, write
@@ -77,6 +77,33 @@ def test_image_map():
             print("    deliberately wrong map (%s at word %d) rejected: %s" % (broken_name, broken_first, error))
         else:
             raise AssertionError("the map check accepted %s at word %d" % (broken_name, broken_first))
+
+
+def test_loaded_counters():
+    # Later words of the eob_pt CDFs, as the specification lists them
+    listed = set(range(66, 105, 2)) | {106, 107, 109, 110, 112, 113, 115, 116}
+    expect(CONTINUATION_WORDS == listed, "words without a counter differ from the specification's list: %s"
+           % sorted(CONTINUATION_WORDS ^ listed))
+    image = [(0x123456789ABCDE00 | index % 64) for index in range(896)]
+    loaded = loaded_image(image)
+    for index, (before, after) in enumerate(zip(image, loaded)):
+        kept = index in listed
+        expect(after == (before if kept else before & ~63), "word %d loaded as %x" % (index, after))
+    print("    %d words keep bits 5:0 on load, %d are cleared" % (len(listed), 896 - len(listed)))
+
+    # A tile loaded with counters at 32 must code as one loaded with counters at 0
+    rng = random.Random(11)
+    blocks = []
+    for tx_size in (t.TX_32X32, t.TX_16X16, t.TX_8X8, t.TX_4X4):
+        block = Block(0, tx_size, 0, coefficients=random_coefficients(rng, Block(0, tx_size, 0).area(), "dense"))
+        blocks.append(block)
+    blocks[-1].tile_last = 1
+    fresh = [word if index in listed else word & ~63 for index, word in enumerate(random_image(rng, {}))]
+    aged = [word if index in listed else word | 32 for index, word in enumerate(fresh)]
+    expect(aged != fresh, "the aged image equals the fresh one")
+    expect(encode_tile(blocks, aged).data == encode_tile(blocks, fresh).data,
+           "counters in a loaded image changed the coded bytes")
+    print("    a tile loaded with every counter at 32 codes as one loaded at 0")
 
 
 def test_records():
@@ -312,6 +339,7 @@ TESTS = [
     ("scan rule against the specification's scans", test_scan_rule),
     ("transform size and eob tables", test_size_tables),
     ("CDF image map and bank check", test_image_map),
+    ("CDF counters cleared on load", test_loaded_counters),
     ("CDF record pack and unpack", test_records),
     ("CDF adaptation", test_adaptation),
     ("encoder against the unbounded reference", test_encoder_against_reference),

@@ -4,19 +4,19 @@ from . import av1_tables as t
 from .binarizer import Symbol, binarize, eob_context
 from .cdf_image import (ALL_ZERO, EOB_PT, EOB_EXTRA, COEFF_BASE_EOB, COEFF_BASE,
                         COEFF_BR, DC_SIGN, BYPASS, BYPASS_ICDF, adapt, cdf_location,
-                        pack_record, unpack_record)
+                        loaded_image, pack_record, unpack_record)
 from .range_coder import RangeDecoder, RangeEncoder
 
 
 class CdfStage:
-    """CDF banks of one lane, held as the 896-word image.
+    """CDF banks of one lane, held as the 896-word image as loaded.
 
     Each symbol reads its record, codes with it, adapts it and writes it back,
     so an out-of-range context reads whatever word it addresses.
     """
 
     def __init__(self, image):
-        self.image = list(image)
+        self.image = loaded_image(image)
 
     def code(self, symbol, coder):
         if symbol.kind == BYPASS:

@@ -50,6 +50,7 @@ module esker_ctx_port (
   logic        command_lane;
   logic [2:0]  bank;
   logic [6:0]  row;
+  logic [9:0]  word;
   logic        issue_done;
 
   // Bank write stage
@@ -83,6 +84,7 @@ module esker_ctx_port (
   logic       queue_pop;
   logic       save_end;
   logic       save_next;
+  logic       counter_word;
 
   // Decode the word in the input register
   assign in_op = in_data[3:0];
@@ -224,18 +226,34 @@ module esker_ctx_port (
     end
   end
 
-  // Step bank and row together
+  // Step bank, row and image word together
   always_ff @(posedge gclk) begin
     if (rst_local || execute) begin
       bank <= 3'd0;
       row <= 7'd0;
+      word <= 10'd0;
     end else if (consume_data || issue) begin
+      word <= word + 10'd1;
       if (bank == 3'd6) begin
         bank <= 3'd0;
         row <= row + 7'd1;
       end else begin
         bank <= bank + 3'd1;
       end
+    end
+  end
+
+  // Find the words that hold a counter
+  // Only the later words of the eob_pt CDFs carry none: the even words from 66 to 104, and the second and
+  // third words of each CDF from 105 to 116.
+  always_comb begin
+    if (word >= 10'd66 && word <= 10'd104) begin
+      counter_word = word[0];
+    end else begin
+      case (word)
+        10'd106, 10'd107, 10'd109, 10'd110, 10'd112, 10'd113, 10'd115, 10'd116: counter_word = 1'b0;
+        default: counter_word = 1'b1;
+      endcase
     end
   end
 
@@ -259,7 +277,7 @@ module esker_ctx_port (
     write_last <= last_word;
     write_bank <= bank;
     write_row <= row;
-    write_data <= in_data;
+    write_data <= counter_word ? {in_data[63:6], 6'd0} : in_data;
   end
 
   // Queue saved words behind the bank read

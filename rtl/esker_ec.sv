@@ -41,6 +41,7 @@ module esker_ec #(
   // Resets
   logic core_rst;
   logic ring_rst;
+  logic ring_released;
   logic rst_handshake;
 
   logic       rst_input;
@@ -112,9 +113,16 @@ module esker_ec #(
     .rst  (ring_rst)
   );
 
+  // Release the core end of the handshake after the ring end
+  // Synchronized from the pin, a short ring reset could let the core end out while the ring end still held
+  // reg_req, and the access would be performed again. A ring register keeps the two in order.
+  always_ff @(posedge ring_clk) begin
+    ring_released <= !ring_rst;
+  end
+
   esker_reset_sync u_handshake_reset (
     .clk  (clk),
-    .rst_n(ring_rst_n),
+    .rst_n(ring_released),
     .rst  (rst_handshake)
   );
 

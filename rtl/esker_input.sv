@@ -47,10 +47,10 @@ module esker_input (
   logic         rst_local;
   logic         beat_valid;
   logic [127:0] beat_data;
-  logic [15:0]  beat_desc;
+  logic [16:0]  beat_desc;
   logic         skid_valid;
   logic [127:0] skid_data;
-  logic [15:0]  skid_desc;
+  logic [16:0]  skid_desc;
 
   // Current block
   logic [6:0]   beat_index;
@@ -89,6 +89,7 @@ module esker_input (
   logic [63:0] level_word;
 
   logic             take;
+  logic             drop;
   logic             advance;
   logic             head_free;
   logic             skid_valid_next;
@@ -122,7 +123,7 @@ module esker_input (
 
   // Accept a beat while the skid register is empty
   assign take = coef_valid && coef_ready;
-  assign head_free = !beat_valid || advance;
+  assign head_free = !beat_valid || advance || drop;
   assign skid_valid_next = !head_free && (skid_valid || take);
 
   always_ff @(posedge clk) begin
@@ -147,11 +148,11 @@ module esker_input (
   always_ff @(posedge clk) begin
     if (head_free) begin
       beat_data <= skid_valid ? skid_data : coef_data;
-      beat_desc <= skid_valid ? skid_desc : coef_desc[15:0];
+      beat_desc <= skid_valid ? skid_desc : coef_desc[16:0];
     end
     if (!skid_valid) begin
       skid_data <= coef_data;
-      skid_desc <= coef_desc[15:0];
+      skid_desc <= coef_desc[16:0];
     end
   end
 
@@ -226,12 +227,17 @@ module esker_input (
     end
   end
 
+  // Drop beats until one starts a block
+  // After a core reset the sender may still be in the middle of a block, so a beat that should start a
+  // block but lacks its first bit is taken and thrown away.
+  assign drop = beat_valid && first_beat && !beat_desc[16];
+
   // Stall on a full lane or a full word queue
   assign lane = first_beat ? beat_desc[0] : block_lane;
   assign buffer = first_beat ? fill_pointer[lane] : block_fill_buffer;
   assign room = !first_beat || fill_free[lane];
   assign queue_room = !(tail_valid[lane] && word_nonzero[0] && word_nonzero[1]);
-  assign advance = beat_valid && room && queue_room;
+  assign advance = beat_valid && !drop && room && queue_room;
 
   // Step through the block
   always_ff @(posedge clk) begin

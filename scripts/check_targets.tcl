@@ -151,8 +151,18 @@ unset -nocomplain ::env(ESKER_SCAN_EN_FREE)
 set ::clock_tree_built $tree_built
 puts "Reading $sdc_file"
 read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Read extracted parasitics where a routed database has them
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != ""} {
+  set spef_file [file normalize [file join $project $::env(CHECK_SPEF)]]
+  if {![file exists $spef_file]} {
+    stop "missing parasitics $spef_file"
+  }
+  puts "Reading $spef_file"
+  read_spef $spef_file
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 if {!$tree_built} {
   set stage_needs_tree [regexp {^[4-6]_} [file tail $odb_file]]

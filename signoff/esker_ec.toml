@@ -1,13 +1,16 @@
 # Esker-EC sign-off configuration
 
-include = "signoff/esker_ec.limits.toml"
+include = ["signoff/esker_ec.limits.toml", "signoff/esker_ec.bumps.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/asap7/esker_ec/base"
+
 [files]
-synth = "build/flow/results/asap7/esker_ec/base/1_synth.v"
-odb = "build/flow/results/asap7/esker_ec/base/6_final.odb"
-gds = "build/flow/results/asap7/esker_ec/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -67,6 +70,12 @@ reason = "core reset pin, asynchronous at the pin, released through the two-flop
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1", "u_handshake_reset.stage1"]
+to = ["u_ring_reset.stage1"]
 modes = ["func"]
-reason = "ring reset pin, asynchronous at the pin, released through u_ring_reset on ring_clk and, for the core end of the handshake, through u_handshake_reset on clk"
+reason = "ring reset pin, asynchronous at the pin, released through the two-flop u_ring_reset on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_released"]
+to = ["u_handshake_reset.stage1"]
+reason = "the ring end's reset state, a ring_clk register, carried to the core end of the register handshake through the two-flop u_handshake_reset on clk, so that the core end leaves reset after the ring end"

@@ -23,6 +23,9 @@ module esker_ec_tb;
   localparam logic [7:0] RegScratch = 8'h07;
   localparam logic [31:0] IdValue = 32'h4543_0001;
 
+  // Descriptor bits
+  localparam logic [31:0] FirstBeat = 32'h0001_0000;
+
   // Ring packets
   localparam int KindRead = 0;
   localparam int KindWrite = 1;
@@ -56,6 +59,11 @@ module esker_ec_tb;
   localparam longint ResetExitCycles = 8;
   localparam int HoldSpacing = 5;
   localparam int HoldCycles = 1000;
+  localparam longint TurnHoldCycles = 2000;
+  localparam string TurnCase = "random";
+  localparam string CutCase = "carry";
+  localparam int StallConfirmCycles = 500;
+  localparam int StallKeepCycles = 3000;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -195,6 +203,14 @@ module esker_ec_tb;
   longint first_block_cycle [2];
   realtime first_block_time [2];
 
+  // Stray beats with the first bit clear, offered ahead of the next beat
+  logic [159:0] stray_queue [$];
+  bit stray_offered = 1'b0;
+  int stray_percent = 0;
+  int stray_block = -1;
+  int strays_taken = 0;
+  bit input_through_reset = 1'b0;
+
   // Lane checkers
   int stall_percent = 20;
   int stall_longest = 5;
@@ -231,6 +247,7 @@ module esker_ec_tb;
   // Tile sequencing
   int tiles_loaded [2];
   int tiles_saved [2];
+  bit save_held [2];
   bit case_running = 1'b0;
 
   // Register expectations since the last core reset
@@ -244,6 +261,7 @@ module esker_ec_tb;
 
   // Ring history by entry cycle
   bit ring_checking = 1'b0;
+  bit ring_short_reset = 1'b0;
   bit ring_dropping = 1'b1;
   bit ring_pin_last = 1'b0;
   int ring_position = -1;
@@ -471,8 +489,10 @@ module esker_ec_tb;
       if (beat + length > beat_count)
         fail($sformatf("beats.hex ends inside the block that starts at beat %0d", beat));
       for (int k = 0; k < length; k++) begin
-        if (beats[beat + k][159:128] != descriptor)
+        if ((beats[beat + k][159:128] & ~FirstBeat) != (descriptor & ~FirstBeat))
           fail($sformatf("descriptor changes inside the block that starts at beat %0d", beat));
+        if (beats[beat + k][144] != (k == 0))
+          fail($sformatf("beat %0d of the block that starts at beat %0d has first bit %b", k, beat, beats[beat + k][144]));
         beat_block[beat + k] = block_total;
       end
       if (tile[lane] >= MaxTiles || block_total >= MaxBlocks)
@@ -522,6 +542,24 @@ module esker_ec_tb;
     endcase
   endfunction
 
+  // Counters sit in bits 5:0 of every word but the later words of the eob_pt CDFs
+  function automatic bit counter_word(int index);
+    if (index >= 66 && index <= 104)
+      return index % 2 != 0;
+    if (index >= 105 && index <= 116)
+      return (index - 105) % 3 == 0;
+    return 1'b1;
+  endfunction
+
+  // A load clears every counter, so a save of a loaded image returns it that way
+  function automatic logic [63:0] saved_word(int source, int lane, int tile, int index);
+    logic [63:0] word;
+    word = image_word(source, lane, tile, index);
+    if (source != ImageSave && counter_word(index))
+      word[5:0] = 6'd0;
+    return word;
+  endfunction
+
   function automatic string source_text(int source, int lane, int tile);
     case (source)
       ImageLoad: return $sformatf("load image of lane %0d tile %0d", lane, tile);
@@ -546,32 +584,65 @@ module esker_ec_tb;
       blocks_taken[lane]++;
   endtask
 
+  // Queue stray beats ahead of a block now and then
+  task automatic add_strays();
+    int block;
+    logic [127:0] data;
+    block = beat_block[input_index];
+    if (stray_percent == 0 || input_index != block_first_beat[block] || block == stray_block)
+      return;
+    stray_block = block;
+    if ($urandom_range(99) >= stray_percent)
+      return;
+    repeat ($urandom_range(3, 1)) begin
+      data = {$urandom(), $urandom(), $urandom(), $urandom()};
+      stray_queue.push_back({beats[input_index][159:128] & ~FirstBeat, data});
+    end
+  endtask
+
   always @(negedge clk) begin : input_driver
     // Step past a beat taken at the last edge
     if (input_taken) begin
       input_taken = 1'b0;
       coef_valid = 1'b0;
-      input_index++;
+      if (stray_offered)
+        void'(stray_queue.pop_front());
+      else
+        input_index++;
       if (input_gap_percent > 0 && $urandom_range(99) < input_gap_percent)
         input_gap_left = $urandom_range(4, 1);
     end
 
-    // Offer the next beat
+    // Offer the next beat, stray beats first
     if (!coef_valid) begin
       if (input_gap_left > 0)
         input_gap_left--;
-      else if (input_enable && input_index < input_limit && input_index < beat_count) begin
-        coef_valid = 1'b1;
-        coef_desc = beats[input_index][159:128];
-        coef_data = beats[input_index][127:0];
+      else if (input_enable) begin
+        if (input_index < input_limit && input_index < beat_count)
+          add_strays();
+        if (stray_queue.size() > 0) begin
+          coef_valid = 1'b1;
+          stray_offered = 1'b1;
+          coef_desc = stray_queue[0][159:128];
+          coef_data = stray_queue[0][127:0];
+        end else if (input_index < input_limit && input_index < beat_count) begin
+          coef_valid = 1'b1;
+          stray_offered = 1'b0;
+          coef_desc = beats[input_index][159:128];
+          coef_data = beats[input_index][127:0];
+        end
       end
     end
 
     // Note a transfer at the coming edge
-    if (coef_valid && coef_ready && checking && !core_reset_on) begin
+    if (coef_valid && coef_ready && checking && (!core_reset_on || input_through_reset)) begin
       input_taken = 1'b1;
       input_stall = 0;
-      note_beat_taken(input_index);
+      if (stray_offered) begin
+        strays_taken++;
+        note_progress();
+      end else
+        note_beat_taken(input_index);
     end else if (coef_valid)
       input_stall++;
     else
@@ -679,7 +750,7 @@ module esker_ec_tb;
       if (ctx_out_valid && ready) begin
         if (save_left == 0)
           fail($sformatf("ctx_out sends word %016h that no save asked for", ctx_out_data));
-        expected = image_word(save_source, save_lane, save_tile, save_index);
+        expected = saved_word(save_source, save_lane, save_tile, save_index);
         if (ctx_out_data != expected)
           fail($sformatf("saved word %0d of lane %0d: got %016h, expected %016h from the %s",
                          save_index, save_lane, ctx_out_data, expected, source_text(save_source, save_lane, save_tile)));
@@ -733,7 +804,7 @@ module esker_ec_tb;
           int old;
           old = ring_slot(ring_cycle - longint'(k));
           if (slot_expect[old] == FlitPresent)
-            slot_expect[old] = k >= 5 ? FlitOptional : FlitAbsent;
+            slot_expect[old] = k >= 5 || ring_short_reset ? FlitOptional : FlitAbsent;
         end
       end
       ring_dropping = 1'b1;
@@ -888,6 +959,10 @@ module esker_ec_tb;
       fail($sformatf("write of %08h to %s answers status %0d, expected %0d", value, name, status, expected_status));
   endtask
 
+  function automatic logic [7:0] symbols_register(int lane);
+    return lane == 0 ? RegSymbols0 : RegSymbols1;
+  endfunction
+
   task automatic reg_read_value(input logic [7:0] address, output logic [31:0] data, input string name);
     int status;
     reg_access(1'b0, address, 32'h0, status, data);
@@ -997,6 +1072,7 @@ module esker_ec_tb;
     input_limit = beat_count;
     input_gap_left = 0;
     input_stall = 0;
+    stray_block = -1;
     for (int lane = 0; lane < 2; lane++) begin
       out_index[lane] = 0;
       tiles_done[lane] = 0;
@@ -1009,6 +1085,7 @@ module esker_ec_tb;
       lane_pending[lane] = 1'b0;
       lane_hold[lane] = 1'b0;
       lane_quiet[lane] = 1'b0;
+      save_held[lane] = 1'b0;
     end
   endtask
 
@@ -1018,7 +1095,7 @@ module esker_ec_tb;
       bit acted;
       acted = 1'b0;
       for (int lane = 0; lane < 2; lane++) begin
-        if (tiles_saved[lane] < tiles_loaded[lane] && tiles_done[lane] > tiles_saved[lane] && !ctx_abort) begin
+        if (tiles_saved[lane] < tiles_loaded[lane] && tiles_done[lane] > tiles_saved[lane] && !save_held[lane] && !ctx_abort) begin
           ctx_save(lane, ImageSave, tiles_saved[lane], 0);
           tiles_saved[lane]++;
           acted = 1'b1;
@@ -1099,13 +1176,18 @@ module esker_ec_tb;
   endtask
 
   // Forget the core's state once the reset has surely acted
-  task automatic core_reset_flush();
+  // With keep_input the beat on the pins stays offered, as a sender that is not reset would hold it.
+  task automatic core_reset_flush(input bit keep_input = 1'b0);
     while (core_cycle <= core_reset_cycle + ResetEntryCycles)
       @(negedge clk);
     ctx_abort = 1'b1;
     input_enable = 1'b0;
-    coef_valid = 1'b0;
-    input_taken = 1'b0;
+    if (!keep_input) begin
+      coef_valid = 1'b0;
+      input_taken = 1'b0;
+      stray_offered = 1'b0;
+      stray_queue.delete();
+    end
     ctx_out_pending = 1'b0;
     save_left = 0;
     save_active = 1'b0;
@@ -1219,42 +1301,104 @@ module esker_ec_tb;
     check_registers();
   endtask
 
-  // Hold one lane's output
+  // Hold one lane's output until the stream stalls on a block for it
   task automatic hold_lane(input int held);
     int other;
     longint start;
-    longint elapsed;
+    longint stall_cycle;
+    int stall_beat;
     int other_beats;
     int other_blocks;
-    bit stalled_on_held;
+    logic [31:0] other_symbols;
+    logic [31:0] other_steady;
+    logic [31:0] held_symbols;
+    logic [31:0] symbols_now;
+    int other_loads;
+    bit stalled;
     other = 1 - held;
-    while (out_index[held] == 0 && case_running)
-      @(negedge clk);
-    if (!case_running || out_index[held] >= lane_beat_count[held])
-      fail($sformatf("backpressure: lane %0d finished before it could be held", held));
     lane_hold[held] = 1'b1;
     start = core_cycle;
     other_beats = out_index[other];
     other_blocks = blocks_taken[other];
-    stalled_on_held = 1'b0;
-    $display("backpressure: lane %0d held at beat %0d", held, out_index[held]);
-    forever begin
+    stalled = 1'b0;
+    reg_read_value(symbols_register(other), other_symbols, "SYMBOLS");
+    $display("backpressure: lane %0d held from core cycle %0d, before its first beat", held, start);
+
+    // Let the other lane code until the stream stalls on the held lane
+    while (!stalled) begin
       @(negedge clk);
-      elapsed = core_cycle - start;
       note_progress();
       if (head_lane() == other && input_stall > 10000)
         fail($sformatf("lane %0d block waits %0d cycles while only lane %0d is held", other, input_stall, held));
-      if (head_lane() == held && input_stall >= 1500)
-        stalled_on_held = 1'b1;
-      if (elapsed >= 5000 && (stalled_on_held || (input_index >= beat_count && out_index[other] >= lane_beat_count[other])))
+      if (input_index >= beat_count && out_index[other] >= lane_beat_count[other])
         break;
-      if (elapsed >= 20000)
-        break;
+      if (core_cycle - start > 40000)
+        fail($sformatf("backpressure: with lane %0d held the stream neither stalled nor finished", held));
+
+      // Confirm that the held lane has stopped coding
+      if (head_lane() == held && input_stall >= 1000) begin
+        reg_read_value(symbols_register(held), held_symbols, "SYMBOLS");
+        repeat (StallConfirmCycles) @(negedge clk);
+        reg_read_value(symbols_register(held), symbols_now, "SYMBOLS");
+        if (symbols_now == held_symbols && head_lane() == held && input_stall >= 1000) begin
+          stalled = 1'b1;
+          stall_cycle = core_cycle - longint'(input_stall);
+          stall_beat = input_index;
+        end
+      end
     end
-    lane_hold[held] = 1'b0;
-    $display("backpressure: lane %0d released after %0d cycles; lane %0d took %0d blocks and sent %0d beats meanwhile; stream %s",
-             held, elapsed, other, blocks_taken[other] - other_blocks, out_index[other] - other_beats,
-             stalled_on_held ? "stalled on a block for the held lane" : "did not stall");
+
+    if (stalled) begin
+      $display("backpressure: stream stalled at core cycle %0d (%0d cycles into the hold) on beat %0d, first of block %0d for lane %0d; SYMBOLS%0d steady at %0d",
+               stall_cycle, stall_cycle - start, stall_beat, beat_block[stall_beat], held, held, held_symbols);
+      $display("backpressure: before the stall lane %0d took %0d blocks and sent %0d beats", other,
+               blocks_taken[other] - other_blocks, out_index[other] - other_beats);
+
+      // Keep the stream stalled while the lane stays held
+      repeat (StallKeepCycles) begin
+        @(negedge clk);
+        note_progress();
+        if (coef_ready || !coef_valid || input_index != stall_beat)
+          fail($sformatf("coef_ready rose %0d cycles after the stream stalled on a block for held lane %0d",
+                         core_cycle - stall_cycle, held));
+      end
+
+      // Let the other lane finish the blocks it holds
+      reg_read_value(symbols_register(other), symbols_now, "SYMBOLS");
+      do begin
+        other_steady = symbols_now;
+        repeat (StallConfirmCycles) @(negedge clk);
+        reg_read_value(symbols_register(other), symbols_now, "SYMBOLS");
+        if (coef_ready || input_index != stall_beat)
+          fail($sformatf("the stream moved on while lane %0d was held", held));
+        if (core_cycle - stall_cycle > StallLimit)
+          fail($sformatf("lane %0d still codes %0d cycles after the stream stalled", other, core_cycle - stall_cycle));
+      end while (symbols_now != other_steady);
+      if (blocks_taken[other] > other_blocks && other_steady == other_symbols)
+        fail($sformatf("lane %0d took %0d blocks while lane %0d was held but coded no symbol",
+                       other, blocks_taken[other] - other_blocks, held));
+      $display("backpressure: coef_ready stayed low; lane %0d coded %0d symbols during the hold and stopped at SYMBOLS%0d %0d",
+               other, other_steady - other_symbols, other, other_steady);
+
+      // Release the held lane with the stream limited to the stalled block
+      // The other lane gets no block now, so any symbol it codes was held back by the held lane.
+      input_limit = block_first_beat[beat_block[stall_beat]] + block_beats[beat_block[stall_beat]];
+      other_loads = loads_done[other];
+      lane_hold[held] = 1'b0;
+      while (input_index < input_limit)
+        @(negedge clk);
+      repeat (StallConfirmCycles) @(negedge clk);
+      reg_read_value(symbols_register(other), symbols_now, "SYMBOLS");
+      if (symbols_now != other_steady && loads_done[other] == other_loads)
+        fail($sformatf("lane %0d coded %0d more symbols only once lane %0d was released",
+                       other, symbols_now - other_steady, held));
+      $display("backpressure: lane %0d released at core cycle %0d, stalled block taken, lane %0d still at %0d symbols",
+               held, core_cycle, other, symbols_now);
+      input_limit = beat_count;
+    end else begin
+      $display("backpressure: lane %0d finished its blocks and bytes during the hold, stream did not stall", other);
+      lane_hold[held] = 1'b0;
+    end
   endtask
 
   // Hold one lane's output at many points
@@ -1326,6 +1470,54 @@ module esker_ec_tb;
       end
     join
     tiles_saved[lane] = 1;
+  endtask
+
+  // Keep a finished tile waiting for its save while the next tile's first block sits in the lane
+  task automatic tile_turn(input int lane);
+    longint taken_cycle;
+    longint end_cycle;
+    logic [31:0] symbols_at_end;
+    int reads;
+    if (tile_count[lane] < 2)
+      fail($sformatf("context: case %s gives lane %0d a single tile", case_name, lane));
+    configure(0, ReadyAlways, ReadyAlways, 0);
+    restart_case();
+    case_running = 1'b1;
+    save_held[lane] = 1'b1;
+    $display("context: pass 3, case %s, lane %0d save and load held back after tile 0", case_name, lane);
+    fork
+      finish_case();
+      begin
+        // Take the next tile's first block before tile 0 ends
+        while (blocks_taken[lane] <= tile_blocks[lane][0] && tiles_done[lane] == 0)
+          @(negedge clk);
+        if (tiles_done[lane] > 0)
+          fail($sformatf("context: lane %0d ended tile 0 before the first block of tile 1 was taken", lane));
+        taken_cycle = core_cycle;
+
+        // Watch the lane from its last byte beat until the save
+        while (tiles_done[lane] == 0)
+          @(negedge clk);
+        end_cycle = core_cycle;
+        lane_quiet[lane] = 1'b1;
+        $display("context: first block of lane %0d tile 1 taken %0d cycles before the last byte beat of tile 0",
+                 lane, end_cycle - taken_cycle);
+        reg_read_value(symbols_register(lane), symbols_at_end, "SYMBOLS");
+        reads = 0;
+        while (core_cycle < end_cycle + TurnHoldCycles) begin
+          reg_read_expect(RegStatus, 32'h5 << lane, 32'h0, "STATUS while the next tile waits for its load");
+          reads++;
+        end
+        reg_read_expect(symbols_register(lane), '1, symbols_at_end, "SYMBOLS while the next tile waits for its load");
+        reg_read_expect(RegTiles, 32'hffff << (16 * lane), 32'(expect_tiles[lane] + 1) << (16 * lane),
+                        "TILES while the next tile waits for its load");
+        $display("context: lane %0d idle and unloaded for %0d cycles after tile 0 (%0d STATUS reads), SYMBOLS steady at %0d, no byte beat",
+                 lane, core_cycle - end_cycle, reads, symbols_at_end);
+        lane_quiet[lane] = 1'b0;
+        save_held[lane] = 1'b0;
+      end
+    join
+    check_registers();
   endtask
 
   task automatic test_context();
@@ -1406,6 +1598,11 @@ module esker_ec_tb;
     save_coding_lane(waiting);
     finish_case();
     check_registers();
+
+    // Hold back a tile turn
+    case_name = TurnCase;
+    load_case();
+    tile_turn(0);
   endtask
 
   // Ring accesses
@@ -1521,8 +1718,64 @@ module esker_ec_tb;
     repeat (16) @(negedge ring_clk);
     reg_read_expect(RegScratch, '1, 32'h0000_0001, "SCRATCH after a busy write");
 
+    // Mix requests for this node with passing packets in the next slots
+    $display("ring: requests for this node packed between passing packets");
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] value;
+      logic [31:0] next_value;
+      logic [31:0] busy_data;
+      longint downstream;
+      longint passing;
+      longint busy;
+      bit busy_write;
+      string busy_kind;
+      value = 32'h5a00_0000 | 32'(round);
+      next_value = 32'h6b00_0000 | 32'(round);
+      busy_data = $urandom();
+      busy_write = round % 2 == 1;
+      busy_kind = "read";
+      if (busy_write)
+        busy_kind = "write";
+      reg_write_expect(RegScratch, value, StatusDone, "SCRATCH");
+
+      // Read here, pass a request and a response, then write here nine ring cycles after the read
+      @(negedge ring_clk);
+      ring_packet(ring_head(1, KindRead, 0, RegScratch), 32'h0, first);
+      ring_packet(ring_head(2 + round, round % 2, 0, 8'($urandom())), $urandom(), downstream);
+      ring_packet(ring_head(int'($urandom_range(15)), KindResponse, int'($urandom_range(3)), 8'($urandom())), $urandom(), passing);
+      ring_packet(ring_head(1, KindWrite, 0, RegScratch), next_value, second);
+      ring_response(first, status, data);
+      if (status != StatusDone || data != value)
+        fail($sformatf("read of SCRATCH ahead of passing packets answers status %0d data %08h, expected done with %08h",
+                       status, data, value));
+      ring_response(second, status, data);
+      if (status != StatusDone)
+        fail($sformatf("write nine ring cycles after a read answers status %0d", status));
+      repeat (16) @(negedge ring_clk);
+      reg_read_expect(RegScratch, '1, next_value, "SCRATCH after a write nine ring cycles after a read");
+
+      // Send two requests here back to back, then packets for other nodes
+      @(negedge ring_clk);
+      ring_packet(ring_head(1, KindRead, 0, RegScratch), 32'h0, first);
+      ring_packet(ring_head(1, busy_write ? KindWrite : KindRead, 0, RegScratch), busy_data, busy);
+      ring_packet(ring_head(2 + 2 * round, KindWrite, 0, 8'($urandom())), $urandom(), downstream);
+      ring_packet(ring_head(int'($urandom_range(15)), KindResponse, int'($urandom_range(3)), 8'($urandom())), $urandom(), passing);
+      ring_response(first, status, data);
+      if (status != StatusDone || data != next_value)
+        fail($sformatf("first of two requests answers status %0d data %08h, expected done with %08h", status, data, next_value));
+      ring_response(busy, status, data);
+      if (status != StatusBusy || data != busy_data)
+        fail($sformatf("%s right behind a read answers status %0d data %08h, expected busy with its own %08h",
+                       busy_kind, status, data, busy_data));
+      repeat (16) @(negedge ring_clk);
+      reg_read_expect(RegScratch, '1, next_value, "SCRATCH after a busy request");
+      $display("ring: round %0d, read done with %08h, write nine cycles later done, %s right behind a read busy, passing packets intact",
+               round, value, busy_kind);
+    end
+    reg_write_expect(RegScratch, 32'h0000_0001, StatusDone, "SCRATCH");
+
     // Sweep the request spacing
-    // A request inside the handshake may be done or busy, but never half done.
+    // A request inside the handshake may be done or busy, but never half done, and from nine ring cycles on it is done.
     $display("ring: requests at every spacing up to fifteen ring cycles");
     previous = 32'h0000_0001;
     for (int gap = 4; gap <= 15; gap++) begin
@@ -1536,7 +1789,7 @@ module esker_ec_tb;
       ring_response(second, second_status, second_data);
       if (second_status != StatusDone && second_status != StatusBusy)
         fail($sformatf("write %0d ring cycles after a read answers status %0d", gap, second_status));
-      if (gap >= 15 && second_status != StatusDone)
+      if (gap >= 9 && second_status != StatusDone)
         fail($sformatf("request %0d ring cycles after the previous one answers busy", gap));
       repeat (16) @(negedge ring_clk);
       reg_read_expect(RegScratch, '1, second_status == StatusDone ? 32'h100 + 32'(gap) : previous,
@@ -1563,6 +1816,65 @@ module esker_ec_tb;
   endtask
 
   // Core reset
+
+  // Reset the core in the middle of a block while the sender carries on with it
+  task automatic cut_block_reset();
+    int cut;
+    int cut_first;
+    int cut_end;
+    int cut_at;
+    int leftover;
+    longint release_cycle;
+    cut = 0;
+    for (int b = 1; b < block_total; b++)
+      if (block_beats[b] > block_beats[cut])
+        cut = b;
+    cut_first = block_first_beat[cut];
+    cut_end = cut_first + block_beats[cut];
+    cut_at = block_beats[cut] >= 128 ? 40 : block_beats[cut] / 2;
+    if (cut_at < 1)
+      fail($sformatf("core_reset: case %s has no block long enough to cut", case_name));
+
+    // Send the start of the block
+    restart_case();
+    input_index = cut_first;
+    input_limit = cut_end;
+    input_through_reset = 1'b1;
+    input_enable = 1'b1;
+    while (input_index < cut_first + cut_at)
+      @(negedge clk);
+    core_reset_begin();
+    while (core_cycle <= core_reset_cycle + ResetEntryCycles)
+      @(negedge clk);
+    input_through_reset = 1'b0;
+    if (!coef_valid || coef_ready)
+      fail("core_reset: the cut block's next beat is not waiting at the pins");
+    $display("core_reset: reset %0d beats into block %0d (lane %0d, %0d beats), %0d beats taken before coef_ready fell",
+             cut_at, cut, block_lane[cut], block_beats[cut], input_index - cut_first);
+
+    // Turn the rest of the block into stray beats, the one at the pins first
+    stray_queue.delete();
+    for (int beat = input_index; beat < cut_end; beat++)
+      stray_queue.push_back(beats[beat]);
+    leftover = stray_queue.size();
+    stray_offered = 1'b1;
+    strays_taken = 0;
+    core_reset_flush(1'b1);
+
+    // Finish the cut block after the release, then send the case from its first block
+    fork
+      run_case(1'b0);
+      begin
+        repeat (20) @(negedge clk);
+        core_reset_end(release_cycle);
+        check_ready_after_reset(release_cycle, 1'b1, 1'b1);
+      end
+    join
+    check_registers();
+    if (strays_taken != leftover || stray_queue.size() != 0)
+      fail($sformatf("core_reset: %0d of the cut block's %0d remaining beats taken", strays_taken, leftover));
+    $display("core_reset: %0d remaining beats of the cut block dropped, case coded from the next first beat", leftover);
+  endtask
 
   task automatic test_core_reset();
     int coding;
@@ -1731,11 +2043,20 @@ module esker_ec_tb;
       end
     join
     repeat (2000) @(negedge clk);
+    case_name = CutCase;
+    load_case();
+    cut_block_reset();
 
-    // Code a full case
-    $display("core_reset: full case after the resets");
+    // Code a full case with stray beats between blocks
+    stray_percent = 30;
+    strays_taken = 0;
+    $display("core_reset: full case after the resets, beats with the first bit clear ahead of %0d%% of blocks", stray_percent);
     run_case(1'b0);
     check_registers();
+    if (strays_taken == 0 || stray_queue.size() != 0)
+      fail($sformatf("core_reset: %0d stray beats taken, %0d left", strays_taken, stray_queue.size()));
+    $display("core_reset: %0d stray beats dropped, every block coded", strays_taken);
+    stray_percent = 0;
   endtask
 
   // Ring reset
@@ -1768,6 +2089,120 @@ module esker_ec_tb;
     end
     ring_in_valid = 1'b0;
     ring_in_first = 1'b0;
+  endtask
+
+  // Write 1 to ERRORS bit 2 while a reserved context command sets it
+  // Times are in ns from the ring edge that takes the write's first flit. A ring reset of
+  // reset_edges rising edges falls at reset_ns when reset_edges is not 0.
+  task automatic errors_race(input real command_ns, input real reset_ns, input int reset_edges, output bit bit_set);
+    realtime anchor;
+    longint start;
+    logic [31:0] data;
+    bit aborted;
+    @(negedge ring_clk);
+    anchor = $realtime + 5.0;
+    fork
+      ring_packet(ring_head(1, KindWrite, 0, RegErrors), 32'h0000_0004, start);
+      if (reset_edges > 0) begin
+        #(anchor + reset_ns - $realtime);
+        ring_rst_n = 1'b0;
+        repeat (reset_edges) @(posedge ring_clk);
+        #2.5;
+        ring_rst_n = 1'b1;
+      end
+      begin
+        #(anchor + command_ns - $realtime);
+        @(negedge clk);
+        if (!ctx_in_ready)
+          fail("context port busy before a reserved command");
+        ctx_users++;
+        ctx_put({59'd0, 1'b0, 4'd9}, aborted);
+        ctx_users--;
+      end
+    join
+
+    // Read the bit once the handshake is idle again
+    repeat (12) @(negedge ring_clk);
+    if (reset_edges == 0) begin
+      int status;
+      ring_response(start, status, data);
+      if (status != StatusDone)
+        fail($sformatf("write of ERRORS answers status %0d", status));
+    end
+    reg_read_value(RegErrors, data, "ERRORS");
+    bit_set = data[2];
+  endtask
+
+  // Repeat a cut write only if the core end leaves reset too early
+  task automatic ring_reset_repeat();
+    int low;
+    int high;
+    bit bit_set;
+    real boundary_ns;
+    real reset_offsets [5];
+    int command_cycles [3];
+    int trials;
+    int repeats;
+    string outcome;
+    reset_offsets[0] = 2.3;
+    reset_offsets[1] = 4.7;
+    reset_offsets[2] = 7.9;
+    reset_offsets[3] = 11.3;
+    reset_offsets[4] = 15.0;
+    command_cycles[0] = 5;
+    command_cycles[1] = 10;
+    command_cycles[2] = 20;
+
+    // Find when the write is performed, as the earliest reserved command that it no longer clears
+    $display("ring_reset: timing the write of ERRORS against a reserved context command");
+    low = 0;
+    high = 100;
+    errors_race(real'(low) * period_ns, 0.0, 0, bit_set);
+    if (bit_set)
+      fail("ERRORS bit 2 set by a reserved command survives a later write of 1");
+    errors_race(real'(high) * period_ns, 0.0, 0, bit_set);
+    if (!bit_set)
+      fail($sformatf("ERRORS bit 2 set %0d core cycles after a write's first flit is cleared", high));
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      errors_race(real'(middle) * period_ns, 0.0, 0, bit_set);
+      if (bit_set)
+        high = middle;
+      else
+        low = middle;
+    end
+    boundary_ns = real'(high) * period_ns;
+    $display("ring_reset: a reserved command taken %0.1f ns or more after the write's first flit sets its bit after the write", boundary_ns);
+
+    // Cut the write with short ring resets
+    ring_short_reset = 1'b1;
+    trials = 0;
+    repeats = 0;
+    for (int edges = 2; edges >= 1; edges--) begin
+      foreach (reset_offsets[r]) begin
+        foreach (command_cycles[c]) begin
+          real reset_ns;
+          reset_ns = boundary_ns + reset_offsets[r];
+          errors_race(reset_ns + real'(command_cycles[c]) * period_ns, reset_ns, edges, bit_set);
+          if (bit_set)
+            outcome = "write performed at most once";
+          else
+            outcome = "WRITE REPEATED";
+          $display("ring_reset: reset over %0d ring edges at %0.1f ns after the first flit (write +%0.1f ns), reserved command %0d cycles later: ERRORS bit 2 reads %0d, %s",
+                   edges, reset_ns, reset_offsets[r], command_cycles[c], bit_set, outcome);
+          if (!bit_set)
+            repeats++;
+          trials++;
+        end
+      end
+    end
+    ring_short_reset = 1'b0;
+    if (repeats > 0)
+      fail($sformatf("%0d of %0d writes cut by a short ring reset were performed again after the reserved command", repeats, trials));
+    reg_write_expect(RegErrors, 32'h0000_0004, StatusDone, "ERRORS");
+    reg_read_expect(RegErrors, '1, expect_errors, "ERRORS after the ring reset trials");
+    $display("ring_reset: %0d cut writes performed at most once", trials);
   endtask
 
   task automatic test_ring_reset();
@@ -1815,6 +2250,7 @@ module esker_ec_tb;
         reg_read_expect(RegControl, '1, 32'h3, "CONTROL after ring resets");
       end
     join
+    ring_reset_repeat();
     check_registers();
   endtask
 
@@ -1986,6 +2422,7 @@ module esker_ec_tb;
     failed = 1'b0;
     checking = 1'b0;
     ring_checking = 1'b0;
+    ring_short_reset = 1'b0;
     coef_valid = 1'b0;
     coef_desc = '0;
     coef_data = '0;
@@ -2000,6 +2437,12 @@ module esker_ec_tb;
     scan_in = '0;
     input_taken = 1'b0;
     input_gap_percent = 0;
+    stray_queue.delete();
+    stray_offered = 1'b0;
+    stray_percent = 0;
+    stray_block = -1;
+    strays_taken = 0;
+    input_through_reset = 1'b0;
     ctx_out_mode = ReadyAlways;
     ctx_out_stall_left = 0;
     ctx_out_pending = 1'b0;
