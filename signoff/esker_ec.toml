@@ -79,3 +79,13 @@ scheme = "synchroniser"
 from = ["ring_released"]
 to = ["u_handshake_reset.stage1"]
 reason = "the ring end's reset state, a ring_clk register, carried to the core end of the register handshake through the two-flop u_handshake_reset on clk, so that the core end leaves reset after the ring end"
+
+[[allow]]
+what = "constant_output"
+names = ["lane0_keep[0]", "lane1_keep[0]"]
+reason = "every lane beat holds at least its first byte, so bit 0 of laneN_keep is 1 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["coef_desc[17]", "coef_desc[18]", "coef_desc[19]", "coef_desc[20]", "coef_desc[21]", "coef_desc[22]", "coef_desc[23]", "coef_desc[24]", "coef_desc[25]", "coef_desc[26]", "coef_desc[27]", "coef_desc[28]", "coef_desc[29]", "coef_desc[30]", "coef_desc[31]"]
+reason = "descriptor bits 31:17 are reserved and ignored by the interface specification; the quantizer sends them as 0"
