@@ -29,28 +29,37 @@ Runs
        random input gaps and output stalls
    * - ``+test=random +case=random2``
      - random2
-     - as above with other seeds and more skewed CDFs
+     - as above with other seeds and more skewed CDFs; each later tile of a
+       lane is loaded with the image saved after the tile before, counters
+       included, so the counters must be cleared on load (R18)
    * - ``+test=backpressure``
      - carry
      - long holds on each lane output, the other lane coding until the
-       stream stalls, holds that fill the coder buffer across its wrap,
-       carries into runs of 0xFF
+       stream stalls and then stopping for good (R22), holds that fill the
+       coder buffer across its wrap, carries into runs of 0xFF
    * - ``+test=context``
      - small
-     - save of an idle lane, a second load, reserved commands, blocks before
-       their load, a save of a coding lane on each lane
+     - save of an idle lane with counters cleared, a second load, reserved
+       commands, blocks before their load, a save of a coding lane on each
+       lane, and the next tile's first block held 2,000 cycles behind a held
+       save and load with no byte out (R20, case random)
    * - ``+test=ring``
      - small
      - every register, unmapped addresses, forwarding with the hop count,
-       eight-cycle latency, busy answers and request spacing
+       eight-cycle latency, busy answers, request spacing of eight and nine
+       cycles, and requests for other nodes and passing responses directly
+       behind a request to this node (R19)
    * - ``+test=core_reset``
      - small
      - a core reset in mid-traffic, mid-load and mid-access (R3), closed
-       ports during the reset, an access in the first cycle after it
+       ports during the reset, an access in the first cycle after it, a
+       reset 40 beats into a 128-beat block with the sender carrying on, and
+       stray beats without the first-beat flag (R21, case carry)
    * - ``+test=ring_reset``
      - onedim
      - a ring reset in mid-packet (R10), coding unaffected, an access in the
-       first ring cycle after it
+       first ring cycle after it, and 30 resets of one and two ring cycles
+       that cut a write of ``ERRORS``, none of which may repeat it (R23)
    * - ``+test=onedim``
      - onedim
      - one-dimensional classes with lines three and four apart (R1)
@@ -68,8 +77,8 @@ Runs
 Coverage and mutants
 --------------------
 
-The sign-off tool's coverage and mutant checks run in CI. On commit 58d5862
-the bench reached 99.0% of lines and 99.4% of branches, and caught 27 of 30
+The sign-off tool's coverage and mutant checks run in CI. On the frozen RTL
+(commit c36cb2d) the bench reached 99.0% of lines and 99.4% of branches, and caught 27 of 30
 mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14).
 Mutants are drawn from each expression's text. The survivors of that run,
 with the reason that no check of the bench can catch each, are these.
