@@ -160,7 +160,9 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != ""} {
   puts "Reading $spef_file"
   read_spef $spef_file
 } else {
+  # Estimate clock wires on M5, where the flow routes them, as the clock tree stage does
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
