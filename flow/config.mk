@@ -75,6 +75,12 @@ export ESKER_HOLD_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
+# Detailed route
+# Past its tenth iteration the router was seen to spend 15 minutes an
+# iteration on a few dozen markers without clearing them, so it stops at 20
+# and the ECO stage mends what is left.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

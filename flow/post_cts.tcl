@@ -87,8 +87,10 @@ lassign [$root getLocation] root_x root_y
 puts [format "Clock: spine of %d nets from clk to %s at (%.1f, %.1f um)" [llength $spine] \
   [$root getName] [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
 
-# Give the spine double width and double spacing
-create_ndr -name esker_spine -width {*2} -spacing {*2}
+# Give the spine double spacing
+# Double width as well left non-rectangular shapes (Rect Only) where the wide
+# wires met their vias on M2 to M5, which the router could not clear.
+create_ndr -name esker_spine -spacing {*2}
 foreach net $spine {
   assign_ndr -ndr esker_spine -net [$net getName]
 }
