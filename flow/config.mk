@@ -80,6 +80,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 # iteration on a few dozen markers without clearing them, so it stops at 20
 # and the ECO stage mends what is left.
 export DETAILED_ROUTE_END_ITERATION = 20
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_route.tcl
+export ESKER_ECO_ROUTE_ITERATIONS = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
