@@ -120,10 +120,11 @@ signoff: gds
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB) || status=1; \
-	for corner in slow fast; do \
-	  CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=$$corner CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	for corner in slow:SS fast:FF; do \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=$${corner%:*} \
+	    CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
 	    $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_targets.tcl) \
-	    RUN_LOG_NAME_STEM=targets_final_$$corner || status=1; \
+	    RUN_LOG_NAME_STEM=targets_final_$${corner%:*} || status=1; \
 	done; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status

@@ -39,7 +39,9 @@ of the plan against the built design.
        cells by its own goals, and a project script confirms the two SDC
        values.
      - The B0 sign-off run and the SDC-value script, seen to fail once on an
-       SDC with 5 ps. Not yet run.
+       SDC with 5 ps. For A0 the script (``make sdc-values``) holds both
+       modes' SDCs to 5 ps and 200 ps, and it failed on a copy with 10 ps.
+       The B0 run is not made yet.
    * - R3
      - A core reset breaks the register handshake. A read acknowledged at
        R0 + 4.4 ns is cleared by a core reset at R0 + 7 ns, and the ring then
@@ -59,9 +61,11 @@ of the plan against the built design.
      - high
      - Each gate's enable is forced on while its reset stage is asserted.
      - Bench run ``test=lanes_disabled``, gate-level simulation of every run
-       from random starts, and the four-state simulation with no unknown
-       control output after reset. Gate-level and four-state runs not yet
-       made.
+       from random starts (sign-off ``gatesim``), and the four-state
+       simulation with no unknown control output after reset (``make
+       xcheck``). Both passed on the frozen RTL, ``gatesim`` on the
+       synthesized netlist and on the clock tree database of
+       ``runs/first_pass.rst``.
    * - R5
      - The range loop does not close at SS as first budgeted. About 885 ps
        are left after uncertainty, OCV, a loaded clock-to-output and setup,
@@ -71,8 +75,9 @@ of the plan against the built design.
      - One 8x9 product of ``r8`` and ``fl6 - fh6`` with a one-bit floor
        correction, the difference formed a stage earlier, SLVT allowed on the
        loop within the 28% share, and the loop synthesized and placed first.
-     - The loops' trial placement and the trial netlist's placed timing at
-       SS, with the loop's worst path in their run records.
+     - The loops' trial placement, the trial netlist's placed timing at SS,
+       and the first full pass, where the range loops kept +65.9 and +72.6
+       ps when placed (``runs/first_pass.rst``).
    * - R6
      - A clock spine fed from the west end puts west port registers about
        85 ps before the mean arrival and east ones about 65 ps after it,
@@ -80,10 +85,11 @@ of the plan against the built design.
      - medium
      - A buffered spine carries the clock to the middle of the strip, where
        a balanced tree starts, and port registers sit on ungated leaves.
-     - The clocks check of the first full sign-off run, not yet run, and the
-       project's clock spread report (``make targets``) at every corner. The
-       trial tree of ``runs/cts_trial.rst`` kept the port registers within
-       -32.7 to +25.1 ps of the mean after global route.
+     - The clocks check of the first full sign-off run
+       (``runs/first_pass.rst``): port registers within 30.6 ps of the mean
+       at SS, 20.8 ps at TT and 23.0 ps at FF, against 55.5 ps. ``make
+       targets`` on the same database gave -16.8 to +30.6 ps at SS and -6.7
+       to +23.0 ps at FF.
    * - R7
      - Static IR drop misses 2.5% if each bump is a single point. Macro power
        alone is 3 W/mm2 over the CDF section, which scales to about 5% drop
@@ -92,7 +98,9 @@ of the plan against the built design.
      - Bumps on a stated pitch are modelled as the strap segments under their
        pads, and the M8 and M9 widths and strap pitch over the CDF section
        are sized from 17.5 mV before the first grid.
-     - The ir check of the first full sign-off run. Not yet run.
+     - The ir check of the first full sign-off run, fed at 216 points on
+       each rail's M9 straps under the bumps (``signoff/esker_ec.bumps.toml``):
+       2.40% on VDD and 2.46% on VSS against 2.5%, at 151.6 mW.
    * - R8
      - A half-rate input throttles ordinary blocks. A 32x32 block with its
        end of block at 256 and 40 nonzeros makes about 314 symbols but needs

@@ -680,7 +680,12 @@ The grid below M8, analysed on the placed trial netlist with M9 fed
 everywhere, adds 4.3 mV on each rail, at the short rows between the
 staggered buffers and a level map. The estimate is 10.5 mV, 60% of the
 budget. It rests on the macros' stated power and an assumed cell power, and
-the sign-off run's ir check replaces it.
+the sign-off run's ir check replaces it. The first full sign-off run
+measured 16.8 mV (2.40%) on VDD and 17.2 mV (2.46%) on VSS at 151.6 mW on
+the workload, more than the estimate. That run counts 134.4 mW in the
+macros, against the 52 mW of the sizing, and the split between their
+Liberty power and the stated 3 and 2.5 mW has not been examined
+(``runs/first_pass.rst``).
 
 Budgets
 -------

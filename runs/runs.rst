@@ -3,7 +3,7 @@ Esker-EC runs
 
 Each row is one implementation run that decided something. Slack is in ps at
 SS with 5% OCV and 30 ps setup uncertainty, with ideal clocks until a clock
-tree is built. Area is the placed standard-cell and macro area over the core.
+tree is built, and from extracted parasitics once a run reaches sign-off. Area is the placed standard-cell and macro area over the core.
 A dash marks a figure that the run did not reach.
 
 .. list-table::
@@ -84,6 +84,31 @@ A dash marks a figure that the run did not reach.
      - not reached
      - 14,658 um2 of 27,033 (54%)
 
+   * - ``first_pass``, placement
+     - detailed placement
+     - +36.2
+     - 0
+     - not timed
+     - -
+     - -
+     - 54% of 27,077 um2
+   * - ``first_pass``, first try
+     - detailed route, stopped at iteration 14
+     - +0.6 at global route
+     - 0
+     - +10.0
+     - 0
+     - 47 router markers
+     - -
+   * - ``first_pass``, spine at normal width
+     - GDS and sign-off
+     - -20.4
+     - -34.6
+     - -3.6
+     - 0
+     - 0 (router), DRC check passes
+     - 7,234.5 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.4%)
+
 Records
 -------
 
@@ -92,3 +117,6 @@ Records
   floorplan.
 * ``cts_trial.rst``: the clock tree, hold repair and global route of the
   placed block, before the scan chains were stitched.
+* ``first_pass.rst``: the frozen RTL through routing, the GDS and the first
+  full sign-off run.
+* ``rtl_freeze.rst``: the state of the RTL and its checks at freeze.
