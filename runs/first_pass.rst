@@ -159,8 +159,11 @@ to judge in five, and failed three::
        on global-route parasitics.
    * - ``clocks`` slew at clock pins
      - 139.6 ps at TT against 60 ps, 88 of 7,251 pins
-     - Leaf nets of lane 0's gated tree. The tree was sized on estimated
-       clock wires.
+     - The macros' clock pins, 25 fF each in their Liberty, are hung on
+       register leaves after the tree is built, and each face-to-face pair
+       of CDF banks lands on one leaf. ``clknet_leaf_116`` of lane 0 thus
+       drives four macro clock pins and 13 flops. Each macro needs a clock
+       buffer of its own.
    * - ``electrical`` data slew
      - 246.7 ps at SS against 200 ps, 58 pins (6 at TT, 3 at FF)
      - The last slew repair ran on global-route parasitics, with no margin.
