@@ -72,6 +72,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ESKER_HOLD_MARGIN = 10
 
 # Global route
+# Setup and hold margins in ps and the slew margin in percent, for the repair
+# after global routing. A hold margin of 20 ps stalled at +9.5 ps on CDF bank
+# inputs after 1,380 buffers, so hold keeps the margin of the tree stage.
+export ESKER_GRT_SETUP_MARGIN = 25
+export ESKER_GRT_HOLD_MARGIN = 10
+export ESKER_GRT_SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 

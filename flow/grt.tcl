@@ -14,5 +14,10 @@ set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.25
 
-# Keep the hold margin of the tree stage for the repair after routing
-set ::env(HOLD_SLACK_MARGIN) $::env(ESKER_HOLD_MARGIN)
+# Repair with margins for extraction
+# On the first full pass, extracted parasitics took 21 ps of setup from the
+# paths repaired here and left data slews up to 23% over the limit, so the
+# repair after global route aims that far inside them.
+set ::env(SETUP_SLACK_MARGIN) $::env(ESKER_GRT_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ESKER_GRT_HOLD_MARGIN)
+set ::env(SLEW_MARGIN) $::env(ESKER_GRT_SLEW_MARGIN)

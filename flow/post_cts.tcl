@@ -36,12 +36,25 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Hang each macro clock pin on the leaf of the nearest register
-# The leaf comes from the tree of the net the pin was on, so a macro behind a
-# lane clock gate stays behind it.
+# Give each macro a clock buffer beside the leaf of its nearest register
+# A macro's clock pins load 25 fF each, so two banks on one leaf would slow
+# its edges far past the clock slew limit. The buffer is fed from the net
+# above that leaf, so the macro is clocked about when the leaf's registers
+# are. The leaf comes from the tree of the net the pin was on, so a macro
+# behind a lane clock gate stays behind it.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_nets [dict create]
 set sinks_by_net {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
+  if {[dict exists $macro_nets $inst_name]} {
+    $iterm connect [dict get $macro_nets $inst_name]
+    continue
+  }
+
+  # Find the nearest register on the same tree
   if {![dict exists $sinks_by_net $net_name]} {
     dict set sinks_by_net $net_name [tree_sinks [$block findNet $net_name]]
   }
@@ -49,7 +62,6 @@ foreach entry $::macro_clock_pins {
   if {![llength $sinks]} {
     utl::error FLW 932 "Clock net $net_name reaches no register after the tree."
   }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
@@ -62,10 +74,34 @@ foreach entry $::macro_clock_pins {
     }
   }
   set leaf [$best getNet]
-  $iterm connect $leaf
-  puts [format "Clock: %s/%s on %s, %.1f um from %s" $inst_name $pin_name [$leaf getName] \
-    [ord::dbu_to_microns $best_distance] [[$best getInst] getName]]
+  set feed $leaf
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  if {[is_tree_buffer $leaf_driver]} {
+    set feed [[$leaf_driver findITerm A] getNet]
+  }
+
+  # Place the buffer just outside the macro's pin edge
+  set index [dict size $macro_nets]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$macro getBBox]
+  set gap [ord::microns_to_dbu 3.0]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set buffer_x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  dict set macro_nets $inst_name $net
+  puts [format "Clock: %s on clkbuf_macro_%d, fed from %s, %.1f um from %s" $inst_name $index \
+    [$feed getName] [ord::dbu_to_microns $best_distance] [[$best getInst] getName]]
 }
+global_connect
 
 # Follow the spine back from the root of the register tree
 # The tree builder names the net below the root clk_regs. The walk takes in

@@ -188,3 +188,27 @@ parasitics with a margin, and buffers on the scan outputs.
 Not run: ``make signoff`` as one command from a clean checkout. A clone
 built by it matched this pass up to global route and was then stopped, so
 the stages after it were run one by one in a work area of their own.
+
+Changes for the next pass
+-------------------------
+
+Two changes that follow from the misses were tried on the stages they
+touch, in a separate work area, and are in the flow. The full pass with
+them has not been run.
+
+* ``flow/post_cts.tcl`` gives each macro a clock buffer of its own, fed from
+  the net above the leaf of its nearest register. Rerun from the placed
+  database, the clock tree stage then added 1,377 hold buffers instead of
+  1,971, kept setup at +0.2 ps and hold at +14.2 ps (SS) and +10.0 ps (FF),
+  and left the port registers within -13.8 to +41.1 ps of the mean. The
+  worst clock-pin slew at SS, on placement parasitics with clock wires on
+  M5, fell from 203.8 ps (34 macro clock pins over 60 ps) to 85.7 ps (none
+  over). The 60 ps limit applies at TT, where the routed first pass read
+  139.6 ps against this estimate's 203.8 ps.
+* ``flow/grt.tcl`` repairs after global route with 25 ps of setup margin
+  and a 20% slew margin. On the database above, slew repair found 67
+  violations and added 106 buffers, and setup repair ended at +25.0 ps. A
+  20 ps hold margin was tried as well and stalled at +9.5 ps on CDF bank
+  inputs after 1,380 buffers, so hold keeps its 10 ps margin. That run was
+  stopped in hold repair, so there is no global-route result for this
+  combination yet.
