@@ -157,8 +157,35 @@ proc stitch_chain {block index flops} {
   $sink disconnect
   $sink connect $previous
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set tie_box [$driver getBBox]
+    set tie_x [$tie_box xMin]
+    set tie_y [$tie_box yMin]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+  } else {
+    set port_box [$port_out getBBox]
+    set tie_x [$port_box xMin]
+    set tie_y [$port_box yMin]
+  }
+
+  # Buffer the port where no port buffer was found
+  # The flow buffers ports before global placement, while scan_out is still
+  # tied, and leaves most tied outputs unbuffered. The new buffer takes the
+  # tie's place and the detailed placement legalizes it.
+  if {$sink == $port_out} {
+    set master [[ord::get_db] findMaster $::scan_port_buffer]
+    if {$master == "NULL"} {
+      utl::error FLW 940 "Port buffer master $::scan_port_buffer is missing."
+    }
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $port_out disconnect
+    $port_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $previous
+    $buffer setLocation $tie_x $tie_y
+    $buffer setPlacementStatus PLACED
+    incr ::scan_port_buffers
   }
 }
 
@@ -246,9 +273,12 @@ for {set index 0} {$index < $core_chains} {incr index} {
 lappend chains [serpentine $ring_flops]
 
 # Stitch every chain
+set ::scan_port_buffer BUFx2_ASAP7_75t_L
+set ::scan_port_buffers 0
 for {set index 0} {$index <= $ring_chain} {incr index} {
   stitch_chain $block $index [lindex $chains $index]
 }
+puts "Scan: $::scan_port_buffers scan_out ports given a $::scan_port_buffer port buffer"
 
 # Report the chains
 set lengths {}
