@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: ci model-check cases function synth units floorplan place \
 	early check-floorplan loops picture xcheck targets scan-sim sdc-values \
-	bump-sources gds signoff clean
+	bump-sources gds eco signoff views clean
 
 # Continuous integration
 ci: model-check function place early check-floorplan loops
@@ -109,10 +109,32 @@ ROUTE_CORES ?= 10
 gds: place
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
+# Timing ECO on the routed database
+# The sign-off command extracts the routed base database at each corner (its
+# slack check alone), and flow/eco.tcl repairs on those parasitics. The
+# repaired and rerouted database is the eco variant's, whose final report and
+# GDS the flow then writes. The base run's verdict is not the design's: its
+# parasitics are the only thing taken from it.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/eco
+PRE_ECO_OUT := $(BUILD)/signoff/pre_eco
+eco: gds
+	signoff run $(CONFIG) --only slack -D results=$(BUILD)/flow/results/asap7/esker_ec/base -j $(SIGNOFF_CORES) \
+		--out $(PRE_ECO_OUT) > $(BUILD)/pre_eco.log 2>&1; tail -3 $(BUILD)/pre_eco.log
+	test -s $(PRE_ECO_OUT)/parasitics/SS.spef && test -s $(PRE_ECO_OUT)/parasitics/FF.spef
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ESKER_ECO_ODB=$(RESULTS)/6_final.odb ESKER_ECO_SDC=$(RESULTS)/6_final.sdc \
+	ESKER_ECO_SPEF_SLOW=$(abspath $(PRE_ECO_OUT))/parasitics/SS.spef \
+	ESKER_ECO_SPEF_FAST=$(abspath $(PRE_ECO_OUT))/parasitics/FF.spef \
+		$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run \
+		RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
+
 # Full sign-off run and the project's own checks on the final database
 SIGNOFF_OUT := $(BUILD)/signoff/esker_ec
-FINAL_ODB := $(RESULTS)/6_final.odb
-signoff: gds
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+signoff: eco
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
@@ -128,6 +150,23 @@ signoff: gds
 	done; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# Hand-off views of the final block
+# A timing view for each sign-off corner, each written in a session of its
+# own, from the sign-off run's parasitics; the abstract LEF, the netlist and
+# the functional constraints with them, and the GDS and parasitics copied.
+VIEWS := $(abspath $(BUILD)/views)
+views:
+	for corner in SS TT FF; do \
+	  VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(abspath constraints/esker_ec_func.sdc) \
+	  VIEW_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$$corner.spef VIEW_CORNER=$$corner \
+	  VIEW_DIR=$(VIEWS) VIEW_PHYSICAL=$$([ $$corner = TT ] && echo 1 || echo 0) \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  cp $(abspath $(SIGNOFF_OUT))/parasitics/$$corner.spef $(VIEWS)/esker_ec_$$corner.spef || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/esker_ec.gds
+	ls -l $(VIEWS)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

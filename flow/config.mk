@@ -89,6 +89,14 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_route.tcl
 export ESKER_ECO_ROUTE_ITERATIONS = 10
 
+# Timing ECO on the routed database (flow/eco.tcl)
+# Margins in ps for setup and hold and in percent for slew and capacitance,
+# over the sign-off command's own parasitics. Only the changed nets are
+# estimated until they are routed and extracted again.
+export ESKER_ECO_SETUP_MARGIN = 10
+export ESKER_ECO_HOLD_MARGIN = 5
+export ESKER_ECO_SLEW_MARGIN = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -5,7 +5,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/asap7/esker_ec/base"
+results = "build/flow/results/asap7/esker_ec/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
