@@ -70,16 +70,17 @@ proc net_signatures {block} {
 
 report_state "before repair, on sign-off parasitics"
 set before [net_signatures $block]
+
+# Repair
+# The fillers come out so that new and resized cells find room; the cell
+# counts below start from the cells that are left. Incremental
+# global routing follows every change and gives guides to the changed nets.
+source [file join [file dirname [info script]] grt.tcl]
+remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# Repair
-# The fillers come out so that new and resized cells find room. Incremental
-# global routing follows every change and gives guides to the changed nets.
-source [file join [file dirname [info script]] grt.tcl]
-remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_design -slew_margin $::env(ESKER_ECO_SLEW_MARGIN) -cap_margin $::env(ESKER_ECO_SLEW_MARGIN)
