@@ -121,6 +121,7 @@ eco: gds
 	signoff run $(CONFIG) --only slack -D results=$(BUILD)/flow/results/asap7/esker_ec/base -j $(SIGNOFF_CORES) \
 		--out $(PRE_ECO_OUT) > $(BUILD)/pre_eco.log 2>&1; tail -3 $(BUILD)/pre_eco.log
 	test -s $(PRE_ECO_OUT)/parasitics/SS.spef && test -s $(PRE_ECO_OUT)/parasitics/FF.spef
+	rm -rf $(ECO_RESULTS) $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/esker_ec/eco)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc

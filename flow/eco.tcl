@@ -29,11 +29,10 @@ if {[info exists ::env(PLATFORM_TCL)]} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ESKER_ECO_ODB)
 read_sdc $::env(ESKER_ECO_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] top_layer_rc.tcl]
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ESKER_ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ESKER_ECO_SPEF_FAST)
 
 set block [ord::get_db_block]
 
@@ -68,13 +67,13 @@ proc net_signatures {block} {
   return $signatures
 }
 
-report_state "before repair, on sign-off parasitics"
-set before [net_signatures $block]
-
-# Repair
+# Parasitics
 # The fillers come out so that new and resized cells find room; the cell
-# counts below start from the cells that are left. Incremental
-# global routing follows every change and gives guides to the changed nets.
+# counts below start from the cells that are left. Incremental global
+# routing follows every change and gives guides to the changed nets. The
+# global-route estimate comes first and the sign-off parasitics are read
+# over it: the repair then times every net as sign-off does, and each net it
+# changes on the global router's estimate, not on a wire load model.
 source [file join [file dirname [info script]] grt.tcl]
 remove_fillers
 set cells_before [dict create]
@@ -82,10 +81,21 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(ESKER_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ESKER_ECO_SPEF_FAST)
+
+report_state "before repair, on sign-off parasitics"
+set before [net_signatures $block]
+
+# Repair
+# Hold buffers are the flow's own, HB4xp67 and its kin at regular threshold;
+# every other cell keeps the flow's dont_use list.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_design -slew_margin $::env(ESKER_ECO_SLEW_MARGIN) -cap_margin $::env(ESKER_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ESKER_ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ESKER_ECO_HOLD_MARGIN)
+report_state "after repair, changed nets on global-route estimates"
 
 # Legalize only what changed
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -156,5 +166,5 @@ global_connect
 if {![design_is_routed]} {
   utl::error FLW 951 "The ECO left unrouted nets."
 }
-report_state "after repair, on estimated parasitics for the changed nets"
+report_state "after routing, changed nets still on global-route estimates"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
