@@ -89,7 +89,10 @@ of the plan against the built design.
        (``runs/first_pass.rst``): port registers within 30.6 ps of the mean
        at SS, 20.8 ps at TT and 23.0 ps at FF, against 55.5 ps. ``make
        targets`` on the same database gave -16.8 to +30.6 ps at SS and -6.7
-       to +23.0 ps at FF.
+       to +23.0 ps at FF. On the signed-off database of
+       ``runs/second_pass.rst`` the clocks check gave 38.0 ps at SS, 24.1 ps
+       at TT and 17.4 ps at FF, and ``make targets`` -38.0 to +10.4 ps at
+       SS and -17.4 to +16.0 ps at FF.
    * - R7
      - Static IR drop misses 2.5% if each bump is a single point. Macro power
        alone is 3 W/mm2 over the CDF section, which scales to about 5% drop
@@ -100,7 +103,10 @@ of the plan against the built design.
        are sized from 17.5 mV before the first grid.
      - The ir check of the first full sign-off run, fed at 216 points on
        each rail's M9 straps under the bumps (``signoff/esker_ec.bumps.toml``):
-       2.40% on VDD and 2.46% on VSS against 2.5%, at 151.6 mW.
+       2.40% on VDD and 2.46% on VSS against 2.5%, at 151.6 mW. The ir
+       check of the signed-off database (``runs/second_pass.rst``), with
+       the same feed points, gave 1.85% on VDD and 1.73% on VSS at
+       151.7 mW.
    * - R8
      - A half-rate input throttles ordinary blocks. A 32x32 block with its
        end of block at 256 and 40 nonzeros makes about 314 symbols but needs

@@ -685,7 +685,10 @@ measured 16.8 mV (2.40%) on VDD and 17.2 mV (2.46%) on VSS at 151.6 mW on
 the workload, more than the estimate. That run counts 134.4 mW in the
 macros, against the 52 mW of the sizing, and the split between their
 Liberty power and the stated 3 and 2.5 mW has not been examined
-(``runs/first_pass.rst``).
+(``runs/first_pass.rst``). The signed-off database of the second pass
+measured 13.0 mV (1.85%) on VDD and 12.1 mV (1.73%) on VSS at 151.7 mW,
+from the same feed points (``runs/second_pass.rst``); why it is lower at
+the same power has not been examined either.
 
 Budgets
 -------

@@ -109,6 +109,31 @@ A dash marks a figure that the run did not reach.
      - 0 (router), DRC check passes
      - 7,234.5 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.4%)
 
+   * - ``second_pass``, base flow
+     - GDS, slack check
+     - -8.5
+     - -8.5
+     - -6.1, TNS -21.0
+     - 0
+     - 0 (router)
+     - -
+   * - ``second_pass``, first ECO
+     - GDS and sign-off
+     - -84.7
+     - -84.7
+     - +5.0
+     - 0
+     - 0 (router), DRC check passes
+     - 7,198.4 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.3%)
+   * - ``second_pass``, second ECO
+     - GDS and sign-off, SIGNOFF PASS
+     - +12.3
+     - 0
+     - +3.8
+     - 0
+     - 0 (router), DRC check passes
+     - 7,199.0 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.3%)
+
 Records
 -------
 
@@ -120,3 +145,6 @@ Records
 * ``first_pass.rst``: the frozen RTL through routing, the GDS and the first
   full sign-off run.
 * ``rtl_freeze.rst``: the state of the RTL and its checks at freeze.
+* ``second_pass.rst``: ``make signoff`` from a clean checkout with the
+  macro clock buffers, the repair margins and the scan-out port buffers,
+  the timing ECO on the routed database and the passing sign-off run.
