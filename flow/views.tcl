@@ -41,6 +41,13 @@ unset -nocomplain ::env(ESKER_SCAN_EN_FREE)
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
+set physical [expr {[info exists ::env(VIEW_PHYSICAL)] && $::env(VIEW_PHYSICAL) == 1}]
+
+# The block's constraints go out as sign-off read them, before the changes
+# below, which are for the timing model alone.
+if {$physical} {
+  write_sdc -no_timestamp $::env(VIEW_DIR)/esker_ec.sdc
+}
 
 # Time the ports as the top will drive them
 # The block's constraints drive every input through a buffer. The top adds
@@ -53,9 +60,8 @@ set stem $::env(VIEW_DIR)/esker_ec_$corner
 write_timing_model -library_name esker_ec_$corner $stem.lib
 puts "Views: wrote $stem.lib"
 
-if {[info exists ::env(VIEW_PHYSICAL)] && $::env(VIEW_PHYSICAL) == 1} {
+if {$physical} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/esker_ec.lef
   write_verilog -remove_cells [find_physical_only_masters] $::env(VIEW_DIR)/esker_ec.v
-  write_sdc -no_timestamp $::env(VIEW_DIR)/esker_ec.sdc
   puts "Views: wrote esker_ec.lef, esker_ec.v and esker_ec.sdc"
 }

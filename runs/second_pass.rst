@@ -279,3 +279,16 @@ Not run, or not in full
 * The ECO times the nets it changes on global-route estimates until the
   sign-off extraction. The hold slack at FF came out 1.2 ps below the
   ECO's own figure.
+
+Hand-off views
+--------------
+
+``make views`` ran in the same clone on the signed-off database and the
+sign-off run's parasitics. Each corner's Liberty model came from an
+OpenROAD session of its own; the three differ as their corners do, for
+example ``lane0_valid`` from ``clk`` at 1.44 fF load takes 612.7 ps in the
+SS model, 450.5 ps at TT and 358.5 ps at FF, clock insertion included. The
+constraints in the views were then moved ahead of the model's own drive
+and latency settings, so that they are the block's as sign-off read them;
+the TT model written again with that change was byte for byte the same.
+The views have not been read back into a top-level timing run.
