@@ -95,3 +95,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 1.98
+
+# Outline fixed at RTL freeze: the 52% starting utilization of the frozen netlist gives a
+# 329.9 x 82.1 um core in a 334.2 x 86.4 um die (28,875 um2); the bound allows for row rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 29000
