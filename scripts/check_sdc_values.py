@@ -11,10 +11,11 @@ def numbers(text, pattern):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Check the hold uncertainty of clk and the data transition limit in an SDC.")
+    parser = argparse.ArgumentParser(description="Check the hold uncertainty of each clock and the data transition limit in an SDC.")
     parser.add_argument("sdc")
     parser.add_argument("--hold-uncertainty-ps", type=float, required=True)
     parser.add_argument("--max-transition-ps", type=float, required=True)
+    parser.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
     options = parser.parse_args(argv)
 
     try:
@@ -29,12 +30,15 @@ def main(argv=None):
     if not re.search(r"^set_units -time ps -capacitance fF", text, re.MULTILINE):
         print("sdc values: FAIL, the file does not set ps and fF units")
         return 1
-    hold = numbers(text, r"^set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk\]")
+    values = []
+    for clock in options.clocks:
+        pattern = r"^set_clock_uncertainty -hold ([0-9.]+) \[get_clocks %s\]" % re.escape(clock)
+        values.append(("hold uncertainty of " + clock, numbers(text, pattern), options.hold_uncertainty_ps))
     transition = numbers(text, r"^set_max_transition ([0-9.]+) \[current_design\]")
+    values.append(("data transition limit", transition, options.max_transition_ps))
 
     failed = False
-    for name, found, wanted in (("hold uncertainty of clk", hold, options.hold_uncertainty_ps),
-                                ("data transition limit", transition, options.max_transition_ps)):
+    for name, found, wanted in values:
         if len(found) != 1:
             print("sdc values: FAIL, %s set %d times" % (name, len(found)))
             failed = True
