@@ -12,16 +12,23 @@ REPORTS := $(FLOW_WORK)/reports/asap7/esker_ec/base
 NUM_CORES ?= 6
 SIGNOFF_CORES ?= 6
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci model-check cases function synth units floorplan place \
+.PHONY: ci ci-checks model-check cases function synth units floorplan place \
 	early check-floorplan loops picture xcheck targets scan-sim sdc-values \
-	bump-sources gds eco signoff views clean
+	bump-sources gds eco signoff project-checks signoff-a0 b0-constraints \
+	b0-baseline b0-classes b0 signoff-b0 views view-set clean
 
 # Continuous integration
-ci: model-check function place early check-floorplan loops
+# The function checks run beside synthesis and placement, and the three
+# checks of the placed database side by side: 6 threads each, within the
+# machine's 15 cores. Each target's output is printed whole when it ends.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-checks
+
+ci-checks: model-check function place early check-floorplan loops
 
 # Reference model and test cases
 model-check:
@@ -87,8 +94,8 @@ targets:
 	done; \
 	exit $$status
 
-# Hold and transition values of both modes' constraints
-sdc-values:
+# Hold and transition values of both modes' constraints, A0 and B0
+sdc-values: b0-constraints
 	for mode in func shift; do \
 	  python3 scripts/check_sdc_values.py constraints/esker_ec_$$mode.sdc \
 	    --hold-uncertainty-ps 5 --max-transition-ps 200 || exit 1; \
@@ -132,42 +139,141 @@ eco: gds
 		RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
 
-# Full sign-off run and the project's own checks on the final database
-SIGNOFF_OUT := $(BUILD)/signoff/esker_ec
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-signoff: eco
+# Sign-off of both revisions
+# Each configuration's sign-off run is followed by the project's own checks
+# on the same database, and a failure of A0 does not stop B0.
+signoff:
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	echo "make signoff: A0 and B0 $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Project checks on a final database
+# CHECK_CONFIG, CHECK_OUT, CHECK_FINAL_ODB and CHECK_SDC_DIR name the revision.
+project-checks:
+	status=0; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	$(MAKE) --no-print-directory sdc-values || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB) || status=1; \
+	CHECK_ODB=$(CHECK_FINAL_ODB) FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(CHECK_FINAL_ODB) || status=1; \
 	for corner in slow:SS fast:FF; do \
-	  CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=$${corner%:*} \
-	    CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
+	  CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_CORNER=$${corner%:*} \
+	    CHECK_SPEF=$(CHECK_OUT)/parasitics/$${corner#*:}.spef \
 	    $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_targets.tcl) \
-	    RUN_LOG_NAME_STEM=targets_final_$${corner%:*} || status=1; \
+	    RUN_LOG_NAME_STEM=targets_$(CHECK_NAME)_$${corner%:*} || status=1; \
 	done; \
-	echo "make signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	echo "project checks $(CHECK_NAME): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
-# Hand-off views of the final block
+# A0: the full sign-off run and the project's checks
+SIGNOFF_OUT := $(BUILD)/signoff/esker_ec
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+signoff-a0: eco
+	cp $(RESULTS)/1_synth.odb $(ECO_RESULTS)/
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory project-checks CHECK_NAME=a0 CHECK_OUT=$(SIGNOFF_OUT) \
+	  CHECK_FINAL_ODB=$(FINAL_ODB) || status=1; \
+	echo "make signoff-a0: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# B0 constraints: a copy of A0's with the B0 patch applied
+B0_DIR := $(BUILD)/b0
+B0_SDC_DIR := $(B0_DIR)/constraints
+b0-constraints:
+	rm -rf $(B0_DIR)
+	mkdir -p $(B0_DIR)
+	cp -r constraints $(B0_DIR)/
+	patch -s -d $(B0_DIR) -p1 --no-backup-if-mismatch < eco/b0_constraints.patch
+	for mode in func shift; do \
+	  python3 scripts/check_sdc_values.py $(B0_SDC_DIR)/esker_ec_$$mode.sdc \
+	    --hold-uncertainty-ps 10 --max-transition-ps 140 || exit 1; \
+	done
+
+# B0 baseline: the unchanged A0 database under the B0 constraints
+# Only the timing group differs from A0's run; its parasitics are the ones
+# the ECO repairs on, and its reports are the before column of B0's tables.
+B0_CONFIG := signoff/esker_ec_b0.toml
+B0_BASELINE_OUT := $(BUILD)/signoff/b0_baseline
+b0-baseline: b0-constraints
+	test -s $(FINAL_ODB)
+	signoff run $(B0_CONFIG) --only timing -D results=$(ECO_RESULTS) -j $(SIGNOFF_CORES) \
+		--out $(B0_BASELINE_OUT) > $(BUILD)/b0_baseline.log 2>&1; tail -3 $(BUILD)/b0_baseline.log
+	test -s $(B0_BASELINE_OUT)/parasitics/SS.spef && test -s $(B0_BASELINE_OUT)/parasitics/FF.spef
+	$(MAKE) --no-print-directory b0-classes
+
+# Classes of the baseline's slew pins and hold endpoints, one corner a session
+B0_CLASSES_OUT := $(abspath $(BUILD)/b0_classes)
+b0-classes:
+	mkdir -p $(B0_CLASSES_OUT)
+	for corner in slow:SS typical:TT fast:FF; do \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_SDC=$(abspath $(B0_SDC_DIR))/esker_ec_func.sdc \
+	  CHECK_REPORTS=$(abspath $(B0_BASELINE_OUT))/timing/func \
+	  CHECK_SPEF=$(abspath $(B0_BASELINE_OUT))/parasitics/$${corner#*:}.spef CHECK_CORNER=$${corner%:*} \
+	  CHECK_OUT=$(B0_CLASSES_OUT)/$${corner#*:}.tsv \
+	  CHECK_SWAPS=$$([ $${corner#*:} = SS ] || echo $(B0_CLASSES_OUT)/SS.tsv) \
+	    $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(abspath scripts/b0_classes.tcl) \
+	    RUN_LOG_NAME_STEM=b0_classes_$${corner%:*} || exit 1; \
+	done
+	python3 scripts/b0_classes.py $(B0_CLASSES_OUT)/SS.tsv $(B0_CLASSES_OUT)/TT.tsv $(B0_CLASSES_OUT)/FF.tsv \
+		> $(B0_CLASSES_OUT)/classes.txt; status=$$?; grep -v "^slew " $(B0_CLASSES_OUT)/classes.txt; exit $$status
+
+# B0 ECO on the signed-off A0 database, in the b0 flow variant
+B0_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/b0
+b0: b0-baseline
+	rm -rf $(B0_RESULTS) $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/esker_ec/b0)
+	mkdir -p $(B0_RESULTS)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(B0_RESULTS)/
+	B0_START_ODB=$(FINAL_ODB) B0_SDC=$(abspath $(B0_SDC_DIR))/esker_ec_func.sdc \
+	B0_SPEF_SLOW=$(abspath $(B0_BASELINE_OUT))/parasitics/SS.spef \
+	B0_SPEF_FAST=$(abspath $(B0_BASELINE_OUT))/parasitics/FF.spef \
+		$(ORFS) FLOW_VARIANT=b0 NUM_CORES=$(ROUTE_CORES) run \
+		RUN_SCRIPT=$(abspath eco/b0.tcl) RUN_LOG_NAME_STEM=6_b0
+	$(ORFS) FLOW_VARIANT=b0 NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
+
+# B0: the full sign-off run and the project's checks
+B0_SIGNOFF_OUT := $(BUILD)/signoff/esker_ec_b0
+B0_FINAL_ODB := $(B0_RESULTS)/6_final.odb
+signoff-b0: b0
+	status=0; \
+	signoff run $(B0_CONFIG) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory project-checks CHECK_NAME=b0 CHECK_OUT=$(B0_SIGNOFF_OUT) \
+	  CHECK_FINAL_ODB=$(B0_FINAL_ODB) || status=1; \
+	echo "make signoff-b0: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Hand-off views of both revisions
 # A timing view for each sign-off corner, each written in a session of its
-# own, from the sign-off run's parasitics; the abstract LEF, the netlist and
-# the functional constraints with them, and the GDS and parasitics copied.
+# own from the sign-off run's parasitics; the abstract LEF, the netlist and
+# each mode's constraints with them, and the GDS and parasitics copied.
 VIEWS := $(abspath $(BUILD)/views)
 views:
+	$(MAKE) --no-print-directory view-set VIEW_NAME=a0 VIEW_VARIANT=eco \
+	  VIEW_SDC_DIR=$(abspath constraints) VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT))
+	$(MAKE) --no-print-directory view-set VIEW_NAME=b0 VIEW_VARIANT=b0 \
+	  VIEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) VIEW_SIGNOFF=$(abspath $(B0_SIGNOFF_OUT))
+
+view-set:
+	test -s $(VIEW_SDC_DIR)/esker_ec_func.sdc
 	for corner in SS TT FF; do \
-	  VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(abspath constraints/esker_ec_func.sdc) \
-	  VIEW_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$$corner.spef VIEW_CORNER=$$corner \
-	  VIEW_DIR=$(VIEWS) VIEW_PHYSICAL=$$([ $$corner = TT ] && echo 1 || echo 0) \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	  VIEW_ODB=$(FLOW_WORK)/results/asap7/esker_ec/$(VIEW_VARIANT)/6_final.odb \
+	  VIEW_SDC=$(VIEW_SDC_DIR)/esker_ec_func.sdc VIEW_MODE=func \
+	  VIEW_SPEF=$(VIEW_SIGNOFF)/parasitics/$$corner.spef VIEW_CORNER=$$corner \
+	  VIEW_DIR=$(VIEWS)/$(VIEW_NAME) VIEW_PHYSICAL=$$([ $$corner = TT ] && echo 1 || echo 0) \
+	    $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	  cp $(abspath $(SIGNOFF_OUT))/parasitics/$$corner.spef $(VIEWS)/esker_ec_$$corner.spef || exit 1; \
+	  cp $(VIEW_SIGNOFF)/parasitics/$$corner.spef $(VIEWS)/$(VIEW_NAME)/esker_ec_$$corner.spef || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/esker_ec.gds
-	ls -l $(VIEWS)
+	VIEW_ODB=$(FLOW_WORK)/results/asap7/esker_ec/$(VIEW_VARIANT)/6_final.odb \
+	VIEW_SDC=$(VIEW_SDC_DIR)/esker_ec_shift.sdc VIEW_MODE=shift VIEW_SDC_ONLY=1 \
+	VIEW_SPEF=$(VIEW_SIGNOFF)/parasitics/TT.spef VIEW_CORNER=TT VIEW_DIR=$(VIEWS)/$(VIEW_NAME) \
+	  $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	  RUN_LOG_NAME_STEM=views_shift
+	cp $(FLOW_WORK)/results/asap7/esker_ec/$(VIEW_VARIANT)/6_final.gds $(VIEWS)/$(VIEW_NAME)/esker_ec.gds
+	ls -l $(VIEWS)/$(VIEW_NAME)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
