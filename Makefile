@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 .PHONY: ci ci-checks model-check cases function synth units floorplan place \
 	early check-floorplan loops picture xcheck targets scan-sim sdc-values \
 	bump-sources gds eco signoff project-checks signoff-a0 b0-constraints \
-	b0-baseline b0-classes b0 signoff-b0 views view-set clean
+	b0-baseline b0-classes b0 signoff-b0 views view-set views-readback readback-set clean
 
 # Continuous integration
 # The function checks run beside synthesis and placement, and the three
@@ -274,6 +274,37 @@ view-set:
 	  RUN_LOG_NAME_STEM=views_shift
 	cp $(FLOW_WORK)/results/asap7/esker_ec/$(VIEW_VARIANT)/6_final.gds $(VIEWS)/$(VIEW_NAME)/esker_ec.gds
 	ls -l $(VIEWS)/$(VIEW_NAME)
+
+# Hand-off views read back at a top level
+# For each corner the flat block is timed under the hand-off constraints and
+# must reproduce the sign-off run's output figures. The timing view is then
+# timed under a wrapper that passes every port through and compared with it
+# by interface.
+READBACK := $(abspath $(BUILD)/readback)
+views-readback:
+	status=0; \
+	$(MAKE) --no-print-directory readback-set VIEW_NAME=a0 VIEW_VARIANT=eco \
+	  VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT)) || status=1; \
+	$(MAKE) --no-print-directory readback-set VIEW_NAME=b0 VIEW_VARIANT=b0 \
+	  VIEW_SIGNOFF=$(abspath $(B0_SIGNOFF_OUT)) || status=1; \
+	echo "make views-readback: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+readback-set:
+	test -s $(VIEWS)/$(VIEW_NAME)/esker_ec_func.sdc
+	status=0; \
+	for corner in SS TT FF; do \
+	  for side in flat view; do \
+	    READBACK_SIDE=$$side VIEW_DIR=$(VIEWS)/$(VIEW_NAME) VIEW_CORNER=$$corner \
+	    SIGNOFF_OUT=$(VIEW_SIGNOFF) READBACK_DIR=$(READBACK)/$(VIEW_NAME) \
+	    READBACK_ODB=$(FLOW_WORK)/results/asap7/esker_ec/$(VIEW_VARIANT)/6_final.odb \
+	      $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) NUM_CORES=1 run \
+	      RUN_SCRIPT=$(abspath scripts/views_readback.tcl) \
+	      RUN_LOG_NAME_STEM=readback_$${side}_$$corner || { status=1; break; }; \
+	  done; \
+	done; \
+	echo "readback $(VIEW_NAME): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
