@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci ci-checks model-check cases function synth units floorplan place \
+.PHONY: ci ci-checks model-check cases function gate-check synth units floorplan place \
 	early check-floorplan loops picture xcheck targets scan-sim sdc-values \
 	bump-sources gds eco signoff project-checks signoff-a0 b0-constraints \
 	b0-baseline b0-classes b0 signoff-b0 views view-set views-readback readback-set clean
@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-checks
 
-ci-checks: model-check function place early check-floorplan loops
+ci-checks: model-check function gate-check place early check-floorplan loops
 
 # Reference model and test cases
 model-check:
@@ -41,6 +41,10 @@ cases:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+# Clock gate rules on the RTL
+gate-check:
+	tests/gates/run.sh
 
 # Implementation stages
 synth:
@@ -156,6 +160,7 @@ project-checks:
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	$(MAKE) --no-print-directory sdc-values || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory gate-check || status=1; \
 	CHECK_ODB=$(CHECK_FINAL_ODB) FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(CHECK_FINAL_ODB) || status=1; \

@@ -543,17 +543,101 @@ has cleared ``reg_req``. Synchronized from the pin instead, a reset of two
 ring cycles could release the core end while ``reg_req`` was still high,
 and a write would be performed twice.
 
-A clock gate (``esker_clock_gate``) stops each lane's pipeline and CDF
-banks when the lane has nothing to do, and another stops the context port's
-logic. A lane's gate is open while its reset stage is asserted, while any
-of its units is busy, while a block waits and the lane may start a tile,
-and while the context port reads or writes its banks. The context port
-keeps each lane's coding and loaded flags on the ungated clock, since the
-tile start and end pulses arrive while its own clock may be stopped. The port registers, the input stage, the coefficient buffers and the
-level maps run on the ungated clock, since both sides use them. A gate's
-enable is forced on while its lane's reset stage is asserted, so that a
-synchronous reset always reaches the flops behind it. ``scan_en`` drives
-each gate's test enable.
+Clock gates
+~~~~~~~~~~~
+
+Three clock gates stop the core clock to logic that has nothing to do. Each
+is an ``esker_clock_gate`` around one ``ICGx1_ASAP7_75t_R`` cell, whose
+latch follows the enable, ORed with the test enable, while ``clk`` is low.
+The gated clock therefore rises at an edge of ``clk`` exactly when the
+enable or the test enable was high in the low phase before it, and the gate
+is then said to be open at that edge. ``scan_en`` drives every test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Gate
+     - Instance
+     - Enable
+   * - lane 0, lane 1
+     - ``g_lane[0].u_gate``, ``g_lane[1].u_gate``
+     - the lane's reset stage, any of its units busy, a block waiting that
+       the lane may start (``block_valid`` with ``tile_start_ok``), a change
+       of ``tile_start_ok`` that the level pipeline has not yet sampled, or a
+       bank write or read by the context port
+   * - context port
+     - ``u_ctx_gate``
+     - the port's reset stage or its delayed copy, a word in the port's
+       input register, a command running, or a bank write pending
+
+A lane's gate clocks its level pipeline, binarizer, CDF stage and banks, and
+the range coder up to the write side of the digit buffer. The context gate
+clocks the command sequencer, the bank write stage and the save queue. The
+port registers, the input stage, the coefficient buffers and the level maps
+run on the ungated clock, since both sides use them. So do the coder's carry
+resolver and byte packer, and the context port's input and output registers
+and each lane's coding and loaded flags, because the tile start and end
+pulses arrive while the port's own clock may be stopped. A gate's enable is
+forced on while its reset stage is asserted, so that a synchronous reset
+always reaches the flops behind it.
+
+The gates are part of the function, and the clock gate testbench
+(``tests/gates``) holds them to the rules below. Edges are counted from the rising edge of ``clk`` at which a
+transfer takes place, which is edge 0. A lane is idle once every block sent
+to it has been coded and its last byte beat taken, with no context command
+for it waiting or running. The context port is idle once no word waits in
+its input register and no command runs. After the last of the events in the
+table, an idle unit's gate is closed from the edge given, and it stays closed
+until the unit has work again.
+
+.. list-table:: Edge from which an idle unit's gate is closed
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Last event
+     - Lane gate
+     - Context gate
+   * - the lane's last byte beat is taken
+     - 1
+     - --
+   * - the last image word of a load is taken on ``ctx_in``
+     - 4 (the lane loaded)
+     - 3
+   * - the last word of a save is taken on ``ctx_out``
+     - 2 (the lane saved)
+     - 1
+   * - a command word with a reserved op is taken on ``ctx_in``
+     - 3 (the lane it names)
+     - 2
+   * - the first edge that samples ``rst_n`` high after a core reset
+     - 3
+     - 4
+
+The lane figures after a context command include one edge on which the
+level pipeline samples a change of ``tile_start_ok``, which a command or the
+end of a load or save makes when the lane is loaded, enabled and not coding.
+A write of ``CONTROL`` that changes such a lane's enable opens its gate for
+that one edge too, before the write's response leaves the ring node.
+
+A gate must also be open in time for its unit's next work:
+
+* every gate is open through a core reset, from edge 3, counting the first
+  edge that samples ``rst_n`` low as edge 0, until the edge before its figure
+  in the last row of the table;
+* a lane's gate is open from the first edge after a block that the lane may
+  start is ready;
+* a lane's gate is open at edge 2 after each image word of its load is taken
+  on ``ctx_in``, which writes the word into its bank, and at every edge at
+  which the context port reads one of its banks for a save;
+* the context gate is open at edge 1 after every word taken on ``ctx_in``,
+  at edge 2 after each image word of a load, and at every edge from edge 1
+  after a save command is taken until the edge at which the save's last word
+  is taken on ``ctx_out``.
+
+While ``scan_en`` is 0 a gate opens only at an edge whose enable was high,
+so the test enable never opens it in the functional mode. In the ``shift``
+mode ``scan_en`` is high and every gate is open.
 
 Floorplan
 ---------

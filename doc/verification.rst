@@ -74,14 +74,133 @@ Runs
      - reserved
      - reserved descriptor values and their ``ERRORS`` bits
 
+Clock gates
+-----------
+
+The sign-off bench cannot see the clock gates, because the sign-off rules
+keep it at the ports of the block (``bench/inside``). A gate that stays open
+changes no byte and no saved word. A testbench of their own,
+``tests/gates/esker_ec_gates_tb.sv``, therefore holds the three gates to the
+rules of the specification (Clocks and resets, Clock gates). Run it from the
+top of the repository:
+
+.. code-block:: sh
+
+   make gate-check
+
+The target runs ``tests/gates/run.sh``. The script builds the RTL that
+``design.json`` lists, with the macro models in ``rtl/models/``, the clock
+gate cell model of ``tests/xcheck/`` and the bench, using Verilator with
+``--binary --timing`` as sign-off does. It then runs the bench under a limit
+of 60 seconds and ends with ``GATE CHECK PASS``, or with ``GATE CHECK FAIL``
+and the first failure and exit status 1. A missing source, a build error, a
+missing probe and the time limit are failures too. Output goes to
+``build/gates`` unless ``GATES_OUT`` names another folder, and
+``GATES_JOBS`` sets the build jobs (4). The build takes about 16 seconds on
+four jobs and 40 to 50 seconds on one, and the run of 17,419 core cycles
+takes under 0.1 seconds.
+
+A probe is bound into every ``ICGx1_ASAP7_75t_R`` cell. It counts the rising
+edges of the gated clock, and those for which the enable was low in the low
+phase before. Each probe names its gate by the wrapper around its cell
+(``g_lane[0].u_gate``, ``g_lane[1].u_gate`` or ``u_ctx_gate``), and the run
+fails unless each gate has exactly one probe and no cell is left over.
+
+The bench drives the ports with the ``small`` case, which holds one tile on
+each lane, and compares every byte beat and saved word with the case. It
+takes bytes and saved words with random stalls and runs these steps:
+
+#. load both lanes, one of them with gaps between words, then send the
+   blocks, and save both lanes once their tiles end;
+#. send reserved context commands, spaced and back to back;
+#. hold ``scan_en`` high for 16 cycles while the block is idle;
+#. reset the core while it is idle;
+#. send the blocks before their loads, then load and save as in step 1;
+#. reset the core while both lanes hold blocks and offer bytes;
+#. repeat step 1 after that reset.
+
+The bench knows from the ports when each unit has work. A lane has work from
+the first beat of a block for it until the last byte beat of its tile is
+taken, and while a context command for it waits or runs. The context port has
+work while one of its commands waits or runs. At every edge the run fails
+when:
+
+* a gated clock rises with its enable low while ``scan_en`` is 0;
+* a gate is closed at an edge at which a rule needs it open: every gate
+  through a core reset and while ``scan_en`` is 1, the context gate after
+  every word on ``ctx_in`` and through a save, a lane's gate for each image
+  word of its load, and a lane's gate at edge 4 after the last beat of a
+  block that the loaded and idle lane may start, which is the first edge
+  after the block is ready;
+* a gate is open at or after its closing edge while its unit is idle.
+
+A lane clock that misses a bank read of a save shows as a wrong saved word.
+At the end the run prints how often each gate was judged idle and needed,
+and how often each rule was checked. It fails if a gate was not judged both
+ways or a rule was never checked. The bench leaves ``CONTROL`` at its reset
+value, so the clock of a disabled lane is not checked.
+
+Each check was seen to fail on a copy of the RTL or of the bench with one
+fault put in. The first three faults are the mutants that the sign-off bench
+cannot catch. They are kept as patches in ``tests/faults/``, and the
+sign-off faults check plants each one and sees the gate check fail with the
+text given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Fault
+     - First failure of the gate check
+   * - lane 1 ``gate_enable`` stuck at 1
+     - lane 1 clock rose with its unit idle, at edge 74
+   * - lane 1 byte packer ``busy`` inverted
+     - lane 1 clock rose with its unit idle, at edge 74
+   * - context gate test enable on ``!scan_en``
+     - context port clock rose with its enable low and ``scan_en`` 0, at
+       edge 75
+   * - context gate enable tied high
+     - context port clock rose with its unit idle, at edge 75
+   * - ``bank_wr_en`` left out of the lane enable
+     - lane 0 clock stopped where it must be open for an image word
+   * - the waiting block left out of the lane enable
+     - lane 0 clock stopped where it must be open for a ready block
+   * - ``in_valid`` left out of the context enable
+     - context port clock stopped where it must be open after a ``ctx_in``
+       word
+   * - ``state != IDLE`` left out of the context enable
+     - context port clock stopped where it must be open through a save
+   * - the reset stage left out of the lane enable
+     - lane 0 clock stopped where it must be open through a core reset
+   * - the reset stage left out of the context enable
+     - context port clock stopped where it must be open through a core reset
+   * - lane 0 test enable tied to 0
+     - lane 0 clock stopped where it must be open while ``scan_en`` is 1
+   * - ``u_ctx_gate`` renamed
+     - 0 probes found on the context port gate
+   * - a syntax error in ``esker_ec.sv``
+     - the bench did not build
+   * - a source that ``design.json`` lists deleted
+     - missing source
+   * - a time limit of 0.01 seconds (``GATES_SECONDS``)
+     - the simulation passed its limit
+   * - the ``scan_en`` step left out of the bench
+     - the rule open while ``scan_en`` is 1 was never checked
+
 Coverage and mutants
 --------------------
 
-The sign-off tool's coverage and mutant checks run in CI. On the frozen RTL
-(commit c36cb2d) the bench reached 99.0% of lines and 99.4% of branches, and caught 27 of 30
-mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14).
+The sign-off tool's coverage and mutant checks run in CI. With the frozen
+RTL (commit c36cb2d) and its bench, the run ``signoff run --only
+lock,design,bench,coverage,mutants`` passed every check. The bench reached
+99.0% of lines (1,584 of 1,600) and 99.4% of branches (806 of 811), and
+caught 27 of 30 mutants over all modules (bar 26) and 19 of 20 in control
+logic (bar 14). Two more mutants of the draw were proved equivalent and one
+was set aside by the tool's rule, and each was redrawn. The run took 5
+minutes on 4 threads, of which the mutants took 302 seconds.
+
 Mutants are drawn from each expression's text. The survivors of that run,
-with the reason that no check of the bench can catch each, are these.
+with the reason that the sign-off bench cannot catch each, are these.
 
 .. list-table::
    :header-rows: 1
@@ -90,17 +209,34 @@ with the reason that no check of the bench can catch each, are these.
    * - Mutant
      - Why it survives
    * - ``gate_enable`` of lane 1 stuck at 1
-     - The lane clock then never stops. The only change at the ports is
-       that a beat of lane 1 may leave one cycle earlier, and the interface
-       fixes no output latency.
+     - The lane clock then never stops, against the closing rules of the
+       specification (Clocks and resets, Clock gates). The only change at
+       the ports is that a beat of lane 1 may leave one cycle earlier, and
+       the interface fixes no output latency. The sign-off bench may not
+       look inside the design, where the gated clock is. The gate check
+       (``tests/gates``, ``make gate-check``) holds the gates to the
+       specified rules and catches this mutant, and the faults check plants
+       it (``tests/faults/lane1_gate_enable_stuck.patch``) and sees the gate
+       check fail.
    * - ``busy`` of lane 1's byte packer inverted
-     - It feeds only the lane's clock gate enable, with the same effect as
-       above.
+     - It feeds only the lane's clock gate enable and holds the lane 1 clock
+       open while the lane is idle, with the same effect as above. The gate
+       check catches it, and the faults check plants it
+       (``tests/faults/lane1_packer_busy_inverted.patch``) and sees the gate
+       check fail.
    * - The context gate's test enable inverted
      - With ``scan_en`` at 0 the context port's clock then always runs.
-       Every register that changes on the extra edges reaches the ports
-       only through a bank write enable that is 0 at those times.
+       Every register that changes on the extra edges reaches the ports only
+       through a bank write enable that is 0 at those times, and the sign-off
+       bench may not look inside the design. The gate check sees the clock
+       rise with its enable low and catches it, and the faults check plants
+       it (``tests/faults/context_test_enable_inverted.patch``) and sees the
+       gate check fail.
    * - ``code_closing`` of lane 1 stuck at 0
-     - It only lowers ``sym_ready`` between a tile's last symbol and its
-       write-back. No symbol can follow then, because the next tile waits
-       for a load that the end of the tile must first allow.
+     - It lowers ``sym_ready`` only while a tile's last symbol is inside the
+       CDF stage, before the coder's own closing terms hold it low. Only a
+       symbol of the lane's next tile could be offered then, and that tile
+       starts only after ``tile_done`` has cleared the lane's coding and
+       loaded flags and a new load of 896 words has completed. No input
+       reaches the case, so neither a test case nor an assertion can check
+       the rule.

@@ -89,3 +89,22 @@ reason = "every lane beat holds at least its first byte, so bit 0 of laneN_keep 
 what = "unread_input"
 names = ["coef_desc[17]", "coef_desc[18]", "coef_desc[19]", "coef_desc[20]", "coef_desc[21]", "coef_desc[22]", "coef_desc[23]", "coef_desc[24]", "coef_desc[25]", "coef_desc[26]", "coef_desc[27]", "coef_desc[28]", "coef_desc[29]", "coef_desc[30]", "coef_desc[31]"]
 reason = "descriptor bits 31:17 are reserved and ignored by the interface specification; the quantizer sends them as 0"
+
+# Clock gate faults, each caught by the gate check on the RTL
+[[fault]]
+name = "lane1_gate_enable_stuck"
+patch = "tests/faults/lane1_gate_enable_stuck.patch"
+command = "GATES_JOBS=1 tests/gates/run.sh"
+says = "GATE CHECK FAIL lane 1 clock rose with its unit idle"
+
+[[fault]]
+name = "lane1_packer_busy_inverted"
+patch = "tests/faults/lane1_packer_busy_inverted.patch"
+command = "GATES_JOBS=1 tests/gates/run.sh"
+says = "GATE CHECK FAIL lane 1 clock rose with its unit idle"
+
+[[fault]]
+name = "context_test_enable_inverted"
+patch = "tests/faults/context_test_enable_inverted.patch"
+command = "GATES_JOBS=1 tests/gates/run.sh"
+says = "GATE CHECK FAIL context port clock rose with its enable low and scan_en 0"
