@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 .PHONY: ci ci-checks model-check cases function gate-check synth units floorplan place \
 	early check-floorplan loops picture xcheck targets scan-sim sdc-values \
 	bump-sources gds eco signoff project-checks signoff-a0 b0-constraints \
-	b0-baseline b0-classes b0 signoff-b0 views view-set views-readback readback-set clean
+	b0-baseline b0-classes b0 signoff-b0 unit-picture worst-paths views view-set views-readback readback-set clean
 
 # Continuous integration
 # The function checks run beside synthesis and placement, and the three
@@ -249,6 +249,21 @@ signoff-b0: b0
 	  CHECK_FINAL_ODB=$(B0_FINAL_ODB) || status=1; \
 	echo "make signoff-b0: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# Placement picture by unit, with the clock tree and the worst setup path at SS
+UNITS_DIR := $(abspath $(BUILD)/unit_picture)
+unit-picture:
+	UNIT_ODB=$(FINAL_ODB) UNIT_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef UNIT_DIR=$(UNITS_DIR) \
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/unit_picture.tcl) RUN_LOG_NAME_STEM=unit_picture
+	cp $(UNITS_DIR)/placement_units_small.png runs/placement_units.png
+
+# Worst setup endpoints at SS and hold endpoints at FF, one corner a session
+worst-paths:
+	for corner in SS FF; do \
+	  WORST_ODB=$(FINAL_ODB) WORST_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$$corner.spef WORST_CORNER=$$corner \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) \
+	    RUN_LOG_NAME_STEM=worst_paths_$$corner || exit 1; \
+	done
 
 # Hand-off views of both revisions
 # A timing view for each sign-off corner, each written in a session of its
