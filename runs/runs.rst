@@ -134,6 +134,15 @@ A dash marks a figure that the run did not reach.
      - 0 (router), DRC check passes
      - 7,199.0 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.3%)
 
+   * - ``third_pass``, one ``make signoff`` from a clean clone
+     - GDS and sign-off, SIGNOFF PASS, project checks pass
+     - +12.3
+     - 0
+     - +3.8
+     - 0
+     - 0 (router), DRC check passes
+     - 7,199.0 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.3%)
+
 Records
 -------
 
@@ -148,3 +157,6 @@ Records
 * ``second_pass.rst``: ``make signoff`` from a clean checkout with the
   macro clock buffers, the repair margins and the scan-out port buffers,
   the timing ECO on the routed database and the passing sign-off run.
+* ``third_pass.rst``: one ``make signoff`` from a clean clone that printed
+  PASS, the IR drop and power of the signed-off block explained, the
+  placement by unit and the worst endpoints.
