@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 .PHONY: ci ci-checks model-check cases function gate-check synth units floorplan place \
 	early check-floorplan loops picture xcheck targets scan-sim sdc-values \
 	bump-sources gds eco signoff project-checks signoff-a0 b0-constraints \
-	b0-baseline b0-classes b0 signoff-b0 unit-picture worst-paths views view-set views-readback readback-set clean
+	b0-baseline b0-classes b0 b0-round signoff-b0 unit-picture worst-paths views view-set views-readback readback-set clean
 
 # Continuous integration
 # The function checks run beside synthesis and placement, and the three
@@ -226,18 +226,36 @@ b0-classes:
 	python3 scripts/b0_classes.py $(B0_CLASSES_OUT)/SS.tsv $(B0_CLASSES_OUT)/TT.tsv $(B0_CLASSES_OUT)/FF.tsv \
 		> $(B0_CLASSES_OUT)/classes.txt; status=$$?; grep -v "^slew " $(B0_CLASSES_OUT)/classes.txt; exit $$status
 
-# B0 ECO on the signed-off A0 database, in the b0 flow variant
-B0_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/b0
+# B0 ECO on the signed-off A0 database, in two rounds
+# The first round repairs on the baseline's parasitics, in the b0 flow
+# variant. Its rerouted nets are timed there on global-route estimates, and
+# some came out far slower once extracted, so the sign-off command's slack
+# check extracts the first round's result and the same script repairs it
+# again on those parasitics, in the b0_2 variant that sign-off reads.
+B0_FIRST := $(FLOW_WORK)/results/asap7/esker_ec/b0
+B0_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/b0_2
+B0_FIRST_OUT := $(BUILD)/signoff/b0_first
 b0: b0-baseline
-	rm -rf $(B0_RESULTS) $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/esker_ec/b0)
-	mkdir -p $(B0_RESULTS)
-	cp $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(B0_RESULTS)/
-	B0_START_ODB=$(FINAL_ODB) B0_SDC=$(abspath $(B0_SDC_DIR))/esker_ec_func.sdc \
-	B0_SPEF_SLOW=$(abspath $(B0_BASELINE_OUT))/parasitics/SS.spef \
-	B0_SPEF_FAST=$(abspath $(B0_BASELINE_OUT))/parasitics/FF.spef \
-		$(ORFS) FLOW_VARIANT=b0 NUM_CORES=$(ROUTE_CORES) run \
+	$(MAKE) --no-print-directory b0-round B0_VARIANT=b0 B0_START=$(FINAL_ODB) \
+	  B0_PARASITICS=$(abspath $(B0_BASELINE_OUT))/parasitics
+	signoff run $(B0_CONFIG) --only slack -D results=$(B0_FIRST) -j $(SIGNOFF_CORES) \
+		--out $(B0_FIRST_OUT) > $(BUILD)/b0_first.log 2>&1; tail -3 $(BUILD)/b0_first.log
+	test -s $(B0_FIRST_OUT)/parasitics/SS.spef && test -s $(B0_FIRST_OUT)/parasitics/FF.spef
+	$(MAKE) --no-print-directory b0-round B0_VARIANT=b0_2 B0_START=$(B0_FIRST)/6_final.odb \
+	  B0_PARASITICS=$(abspath $(B0_FIRST_OUT))/parasitics
+
+# One round of the B0 ECO
+# B0_VARIANT, B0_START and B0_PARASITICS name the round.
+b0-round:
+	rm -rf $(FLOW_WORK)/results/asap7/esker_ec/$(B0_VARIANT) \
+	  $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/esker_ec/$(B0_VARIANT))
+	mkdir -p $(FLOW_WORK)/results/asap7/esker_ec/$(B0_VARIANT)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(FLOW_WORK)/results/asap7/esker_ec/$(B0_VARIANT)/
+	B0_START_ODB=$(B0_START) B0_SDC=$(abspath $(B0_SDC_DIR))/esker_ec_func.sdc \
+	B0_SPEF_SLOW=$(B0_PARASITICS)/SS.spef B0_SPEF_FAST=$(B0_PARASITICS)/FF.spef \
+		$(ORFS) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) run \
 		RUN_SCRIPT=$(abspath eco/b0.tcl) RUN_LOG_NAME_STEM=6_b0
-	$(ORFS) FLOW_VARIANT=b0 NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
 
 # B0: the full sign-off run and the project's checks
 B0_SIGNOFF_OUT := $(BUILD)/signoff/esker_ec_b0
@@ -273,7 +291,7 @@ VIEWS := $(abspath $(BUILD)/views)
 views:
 	$(MAKE) --no-print-directory view-set VIEW_NAME=a0 VIEW_VARIANT=eco \
 	  VIEW_SDC_DIR=$(abspath constraints) VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT))
-	$(MAKE) --no-print-directory view-set VIEW_NAME=b0 VIEW_VARIANT=b0 \
+	$(MAKE) --no-print-directory view-set VIEW_NAME=b0 VIEW_VARIANT=b0_2 \
 	  VIEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) VIEW_SIGNOFF=$(abspath $(B0_SIGNOFF_OUT))
 
 view-set:
@@ -305,7 +323,7 @@ views-readback:
 	status=0; \
 	$(MAKE) --no-print-directory readback-set VIEW_NAME=a0 VIEW_VARIANT=eco \
 	  VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT)) || status=1; \
-	$(MAKE) --no-print-directory readback-set VIEW_NAME=b0 VIEW_VARIANT=b0 \
+	$(MAKE) --no-print-directory readback-set VIEW_NAME=b0 VIEW_VARIANT=b0_2 \
 	  VIEW_SIGNOFF=$(abspath $(B0_SIGNOFF_OUT)) || status=1; \
 	echo "make views-readback: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
