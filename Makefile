@@ -242,7 +242,7 @@ b0: b0-baseline
 		--out $(B0_FIRST_OUT) > $(BUILD)/b0_first.log 2>&1; tail -3 $(BUILD)/b0_first.log
 	test -s $(B0_FIRST_OUT)/parasitics/SS.spef && test -s $(B0_FIRST_OUT)/parasitics/FF.spef
 	$(MAKE) --no-print-directory b0-round B0_VARIANT=b0_2 B0_START=$(B0_FIRST)/6_final.odb \
-	  B0_PARASITICS=$(abspath $(B0_FIRST_OUT))/parasitics
+	  B0_PARASITICS=$(abspath $(B0_FIRST_OUT))/parasitics B0_ESTIMATE=placement
 
 # One round of the B0 ECO
 # B0_VARIANT, B0_START and B0_PARASITICS name the round.
@@ -253,6 +253,7 @@ b0-round:
 	cp $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(FLOW_WORK)/results/asap7/esker_ec/$(B0_VARIANT)/
 	B0_START_ODB=$(B0_START) B0_SDC=$(abspath $(B0_SDC_DIR))/esker_ec_func.sdc \
 	B0_SPEF_SLOW=$(B0_PARASITICS)/SS.spef B0_SPEF_FAST=$(B0_PARASITICS)/FF.spef \
+	B0_ESTIMATE=$(or $(B0_ESTIMATE),global_routing) \
 		$(ORFS) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) run \
 		RUN_SCRIPT=$(abspath eco/b0.tcl) RUN_LOG_NAME_STEM=6_b0
 	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds

@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 }
 read_spef -corner slow $::env(B0_SPEF_SLOW)
 read_spef -corner fast $::env(B0_SPEF_FAST)
-report_state "A0 under the B0 constraints"
+report_state "start under the B0 constraints"
 set before [net_signatures $block]
 
 # Hold endpoints with their setup slack
@@ -233,8 +233,12 @@ puts "B0: $swapped drivers strengthened"
 # the changed nets, which are timed on its estimate. Every other net keeps
 # the sign-off command's own extraction. The swaps above come first, since
 # the estimator does not follow a cell swapped outside the resizer.
+# On a database that an earlier round changed, repair_design could not
+# build the trees of some nets from their global routes (RSZ-0074), so such
+# a round passes B0_ESTIMATE=placement and times its new nets on placement.
 global_route -start_incremental
-estimate_parasitics -global_routing
+set estimate [expr {[info exists ::env(B0_ESTIMATE)] ? $::env(B0_ESTIMATE) : "global_routing"}]
+estimate_parasitics -$estimate
 read_spef -corner slow $::env(B0_SPEF_SLOW)
 read_spef -corner fast $::env(B0_SPEF_FAST)
 report_state "after driver sizing"
