@@ -143,6 +143,23 @@ A dash marks a figure that the run did not reach.
      - 0 (router), DRC check passes
      - 7,199.0 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.3%)
 
+   * - ``b0``, baseline: A0 of ``third_pass`` under B0's constraints
+     - timing checks only
+     - +12.3
+     - 0
+     - -1.2 (10 ps uncertainty), 754 slew pins at SS
+     - -
+     - -
+     - as ``third_pass``
+   * - ``b0``, first round
+     - GDS and sign-off, electrical and record fail
+     - +14.6
+     - 0
+     - +2.1 (10 ps uncertainty), 22 slew pins at SS
+     - -
+     - 0 (router), DRC check passes
+     - 7,233.7 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.4%)
+
 Records
 -------
 
@@ -160,3 +177,5 @@ Records
 * ``third_pass.rst``: one ``make signoff`` from a clean clone that printed
   PASS, the IR drop and power of the signed-off block explained, the
   placement by unit and the worst endpoints.
+* ``b0.rst``: the B0 constraints, the baseline's violations by class, and
+  the ECO rounds on the routed A0 database.

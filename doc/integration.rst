@@ -1,0 +1,317 @@
+Esker-EC integration
+====================
+
+Esker-EC (``esker_ec``) is the AV1 coefficient entropy encoder of an encode
+pipe. It range-codes quantized transform blocks into two independent AV1
+tiles, one on each lane, at one symbol per lane per cycle on a 900 MHz core
+clock. It is a flat ASAP7 hard block of 53,368 placed standard cells and 20
+SRAM macros in a strip of 334.206 x 86.4 um (the third_pass run).
+Coefficients from the quantizer enter at the west edge, coded bytes and the
+context port leave at the east edge, and a register ring on a second clock
+passes through from west to east. The block is signed off at A0, and B0 is
+an ECO of the routed A0 database.
+
+Hand-off views
+--------------
+
+After ``make signoff``, ``make views`` writes the views of both revisions
+into ``build/views/a0`` and ``build/views/b0``, from each revision's final
+database and the parasitics of its sign-off run.
+
+=======================================  ======================================================
+File                                     Contents
+=======================================  ======================================================
+``esker_ec.gds``                         layout of the final database
+``esker_ec.lef``                         abstract with signal pins, supply straps and obstructions
+``esker_ec_SS.lib``, ``_TT``, ``_FF``    timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+``esker_ec.v``                           netlist without physical-only cells
+``esker_ec_SS.spef``, ``_TT``, ``_FF``   parasitics of the sign-off run
+``esker_ec_func.sdc``, ``_shift.sdc``    constraints of each mode as sign-off read them
+=======================================  ======================================================
+
+``flow/views.tcl`` writes each Liberty view in an OpenROAD session that
+loads one corner only, because with more than one corner loaded the fast
+view takes the slow corner's clock-to-output. The model is written from
+the functional constraints (``scan_en`` at 0) without their
+``set_driving_cell`` commands, since ``write_timing_model`` would otherwise
+keep the BUFx2 driver in every input arc and your own driver would be
+counted twice. The TT session also writes the LEF, the netlist and the
+functional SDC, with the driving cells, and a session of its own writes the
+shift SDC. The three SPEF files are one extraction, as the kit has one set
+of RC rules. Take the outline from the LEF, since the ``area`` of the
+Liberty views (14,352.7 um2) is not the outline area (28,875.4 um2).
+
+The timing views are optimistic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-readback`` times the block flat, from its database and the
+sign-off SPEF under the port budgets, and then a wrapper that holds the
+block as its Liberty view and LEF, under the same budgets and the same 5%
+OCV derates, and compares the worst slack of each interface. The flat
+timing reproduces the sign-off run's output slack to 0.001 ps. The views do
+not: on the A0 views of the second_pass database they came out more
+optimistic than flat timing by these amounts (ps), against a tolerance of
+4 ps for the interpolation of the view's tables.
+
+=================  ========  ========  ========  ========
+Interface          SS setup  TT setup  TT hold   FF hold
+=================  ========  ========  ========  ========
+``coef_`` in       38.1      27.7      25.9      20.1
+``coef_`` out      7.3       4.1       11.0      9.0
+``laneN_`` in      34.9      26.3      23.8      18.9
+``laneN_`` out     7.4       4.1       9.4       7.3
+``ctx_`` in        39.3      28.8      21.7      16.9
+``ctx_`` out       7.4       4.2       8.6       6.6
+``ring_in_`` in    23.4      15.7      10.0      9.2
+``ring_out_`` out  10.2      6.9       2.6       2.0
+=================  ========  ========  ========  ========
+
+The causes lie in ``write_timing_model``. Its setup and hold arcs are
+single nominal values that contain the clock insertion delay, so the top's
+5% OCV never reaches the clock and data paths inside them. Its
+clock-to-output arcs keep only the slowest path, which the top then uses
+for hold as well. Its clock arcs assume an ideal edge at the pin, and its
+scalar input checks assume no input slew. The reset inputs, which the block
+bounds by a maximum delay that ignores clock latency, become clocked setup
+checks in the view and are not comparable. Use the Liberty views for
+planning and budgeting only, and time the block's interfaces for sign-off
+from ``esker_ec.v`` and the SPEF of the corner, which the flat run shows to
+be exact. If you time with the views, subtract the figures above from the
+slack of each interface.
+Outline and pins
+----------------
+
+The die is 334.206 x 86.4 um, with the core inset by 2.16 um on every side.
+The north and south edges abut the motion-search array and the
+reconstruction filter and carry no pins. The LEF and the final database
+agree: all 437 signal pins lie on the west edge (197) and the east edge
+(240), and no pin shape touches the north or south edge. Each signal pin
+is an M4 shape of 0.084 x 0.024 um at the die edge, and adjacent pins are
+0.096 um apart. The flow allows M6 for pins too, but none was put there.
+
+Route nothing over the block. The abstract obstructs M1 to M9 over its
+full width from y = 0.043 um to 84.794 um, and the 1.6 um strip above that
+holds no metal in the GDS. The macros and their 2 um halos lie inside the core.
+
+In the table, y is the height above the south die edge. Buses are in bit
+order with bit 0 to the south, except ``laneN_keep``, whose bits are mixed
+with the handshake pins. Take exact positions from the LEF.
+
+=====  ==============  ==========================================================
+Edge   y (um)          Pins, south to north
+=====  ==============  ==========================================================
+west   10.76 to 11.92  ``scan_en``, ``scan_in``
+west   20.84 to 22.67  ``ring_clk``, ``ring_in_valid``, ``ring_rst_n``, ``ring_in_first``, ``ring_in_data``
+west   30.92 to 40.24  ``coef_valid``, ``coef_ready``, ``coef_desc``, ``coef_data[63:0]``
+west   42.35           ``rst_n``
+west   43.31           ``clk``, at the middle of the edge
+west   45.04 to 51.08  ``coef_data[127:64]``
+east   11.44 to 16.04  ``lane1_data``, then ``lane1_keep``, ``lane1_valid``, ``lane1_ready``, ``lane1_last``
+east   18.16 to 19.21  ``scan_out``
+east   24.20 to 26.70  ``ring_out_data``, ``ring_out_first``, ``ring_out_valid``
+east   33.80 to 46.38  ``ctx_in_data``, ``ctx_out_data``, ``ctx_in_ready``, ``ctx_in_valid``, ``ctx_out_ready``, ``ctx_out_valid``
+east   67.88 to 71.53  ``lane0_data``, then ``lane0_valid``, ``lane0_keep``, ``lane0_ready``, ``lane0_last``
+=====  ==============  ==========================================================
+
+Clocks
+------
+
+Both clocks enter at the west edge. ``clk`` (1111 ps) runs on a buffered
+spine to the middle of the strip, where a balanced tree starts, and the
+port registers sit on ungated leaves. ``ring_clk`` (10,000 ps) is
+asynchronous to ``clk``. In the SS view the ``clk`` pin presents 4.93 fF
+and ``ring_clk`` 4.79 fF. The mean arrival and the port-register spread
+(in ps) come from the clocks check of the third_pass sign-off run. The
+clock-tree path comes from Liberty views of the same database written before
+``flow/views.tcl`` left the input driver out, so it still holds that driver,
+about 23 ps at SS.
+
+============  ======  ===============  ====================  ===================
+Clock         Corner  Mean arrival at  Liberty clock-tree    Worst port register
+                      the registers    path, rise, min, max  from the mean
+============  ======  ===============  ====================  ===================
+``clk``       SS      476.2            428.7, 532.2          38.0
+``clk``       TT      350.6            318.3, 388.5          24.1
+``clk``       FF      280.8            256.4, 317.2          17.4
+``ring_clk``  SS      266.1            257.8, 293.7          24.3
+``ring_clk``  TT      198.2            191.2, 223.8          23.2
+``ring_clk``  FF      160.7            154.1, 184.1          21.6
+============  ======  ===============  ====================  ===================
+
+Each port budget counts from the mean clock arrival at the port registers,
+not from the clock pin, and the SDC in the views states this with
+``-reference_pin`` on a register near the mean. Balance the ``clk`` pin as
+a sink whose insertion delay is the mean arrival, that is, deliver the
+clock to the pin about 476 ps (at SS) ahead of the clock at your registers
+beside it. Do the same for ``ring_clk``, whose 10 ns period leaves wide
+margin. The insertion delay changes with the corner, so check the balance
+at FF with the FF view as well.
+
+The setup and hold arcs of the Liberty views are measured from the clock at
+the pin, so they contain the insertion delay. In the SS view, for example,
+a rising ``coef_valid`` needs 278.6 ps of hold after the clock edge at the
+pin. Without the early clock, that hold would have to be met by delay on
+your side.
+
+Port budgets
+------------
+
+The budget is the part of the cycle that belongs to you, in both
+directions of each interface. An input may reach its pin up to the budget
+after the mean clock arrival, and an output leaves you the budget before
+the next edge. Minimum delays are 0, inputs are driven by a
+BUFx2_ASAP7_75t_R and outputs are loaded with 4 fF.
+
+====================  ============  ===========  ======================================================
+Interface             Clock         Budget (ps)  Ports
+====================  ============  ===========  ======================================================
+coefficient input     ``clk``       400          ``coef_data``, ``coef_desc``, ``coef_valid`` in, ``coef_ready`` out
+lane byte output      ``clk``       445          ``laneN_data``, ``laneN_keep``, ``laneN_last``, ``laneN_valid`` out,
+                                                 ``laneN_ready`` in
+context port          ``clk``       555          ``ctx_in_data``, ``ctx_in_valid``, ``ctx_out_ready`` in,
+                                                 ``ctx_out_data``, ``ctx_out_valid``, ``ctx_in_ready`` out
+register ring         ``ring_clk``  4000         ``ring_in_*`` in, ``ring_out_*`` out
+scan, chains 0 to 10  ``clk``       3000, shift  ``scan_in[10:0]`` in, ``scan_out[10:0]`` out
+scan, chain 11        ``ring_clk``  3000, shift  ``scan_in[11]`` in, ``scan_out[11]`` out
+====================  ============  ===========  ======================================================
+
+The ring budgets apply in both modes. In ``func`` the scan ports keep only
+their hold checks, and in ``shift`` the coefficient, lane and context ports
+keep only theirs. ``scan_en`` is static (0 in ``func``, 1 in ``shift``).
+The resets are asynchronous, and only the wire from each reset pin to its
+synchronizer is bounded (1100 ps).
+
+Power
+-----
+
+VDD and VSS (0.7 V nominal) are each a pin of 61 M9 straps, 1.6 um wide,
+running from y = 2.151 um to 84.249 um at a pitch of 5.4 um, the two nets
+alternating 2.7 um apart from x = 1.86 um (VSS) and 4.56 um (VDD). M8
+straps of the same width and pitch, M5 to M7 straps and M1 and M2 rails lie
+below them, and signals use M2 to M7.
+
+The static IR drop was measured with the SoC's 16 x 16 um bumps in two rows,
+at a quarter and three quarters of the die height, VDD and VSS alternating
+every 40 um along each row and swapped between the rows, so that the
+nearest bump of the same rail is 58 um away. Each bump is modelled as feed
+points every 2 um along the three M9 straps of its net under the pad, 216
+points a rail. ``make bump-sources`` writes them from the floorplan into
+``signoff/esker_ec.bumps.toml``. Bump centres, in um from the south-west
+die corner:
+
+=======  ==========================  ==========================
+Row y    VDD bumps at x              VSS bumps at x
+=======  ==========================  ==========================
+21.6     27.1, 107.1, 187.1, 267.1   67.1, 147.1, 227.1, 307.1
+64.8     67.1, 147.1, 227.1, 307.1   27.1, 107.1, 187.1, 267.1
+=======  ==========================  ==========================
+
+On the workload (151.7 mW at TT, 134.4 mW of it in the macros), the worst
+drop was 13.0 mV (1.85%) on VDD and 12.1 mV (1.73%) on VSS, against
+17.5 mV (2.5% of 0.7 V) a rail, in the third_pass run. The figure holds
+for these feed points only, and if your bumps lie elsewhere it must be
+measured again. Your drop down to the M9 straps adds to it, so the 2.5% is
+split between the levels.
+
+Traffic at the ports
+--------------------
+
+Each data and handshake port is registered next to its pin, and a source
+holds valid and its data until the transfer. The rules below keep the block
+from stalling, and the interface document gives each protocol in full.
+
+* The quantizer should alternate lanes block by block, because a block for
+  a lane that already holds two stalls the whole stream. Bit 16 of
+  ``coef_desc`` (``first``) must be set on the first beat of each block and
+  clear on the others, so that a sender that is not reset with the core can
+  carry on after a core reset.
+* The byte sink must take each lane's bytes without waiting for the other
+  lane. A sink that holds ``lane1_ready`` low until it sees ``lane0_last``
+  can hang both lanes, since the stream may stall on a block for lane 1.
+* The context manager must also serve each lane independently. A load is a
+  command word (``op`` 1, lane in bit 4) and 896 image words, 897 cycles in
+  all, and a save is a command word (``op`` 2) after which 896 words come
+  out on ``ctx_out``. A command for a coding lane is held with
+  ``ctx_in_ready`` low until the lane is idle. At a tile boundary, save the
+  finished tile before you load the next, which starts only once its load
+  has ended.
+
+Register ring
+-------------
+
+The ring enters at ``ring_in_*`` on the west edge and leaves at
+``ring_out_*`` on the east edge, on ``ring_clk``, with no flow control. A
+16-bit flit leaves eight ring cycles after it enters, and a packet is three
+flits on consecutive cycles, the first marked by ``ring_in_first``. The
+node takes a request that arrives with a hop count of 1, so no instance
+needs a strap. A request whose first flit comes nine or more ring cycles
+after the previous one taken by this node is served, and one that arrives
+while the previous access is still crossing to the core is answered with
+status 2 (busy). The end of the ring must drop any packet shorter than
+three flits. The crossing needs ``clk`` at about 150 MHz or faster, so
+register accesses are not served in ``shift``.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
+low and asynchronous at the pin, and each is sampled by a two-flop
+synchronizer on its clock, after which all registers reset
+synchronously, so both clocks must run while a reset is held. The core end
+of the register handshake is reset from the ring domain, not by ``rst_n``,
+so assert ``ring_rst_n`` at power-up even if you never reset the ring
+later. The testbench asserts both together, holds them for six ring
+cycles, and releases ``ring_rst_n`` before ``rst_n``. Either reset may also
+be asserted alone.
+
+* A core reset aborts both tiles and leaves the CDF banks undefined, so
+  each lane must be loaded again. ``coef_ready`` falls at the fourth rising
+  edge of ``clk`` after ``rst_n`` falls and rises at the fourth after it
+  rises, and ``ctx_in_ready`` and ``ctx_out_valid`` stay low until at most
+  eight cycles after it rises. The ring keeps forwarding, and register
+  accesses are answered with status 1.
+* A ring reset must last at least three ring cycles. ``ring_out_valid``
+  falls at the third ring edge, and after the reset the node drops flits
+  until the next first flit. Coding goes on, and registers keep their
+  values.
+
+Scan
+----
+
+All flops except the first stage of each synchronizer are SDFHx1 scan
+flops, 7,246 in the third_pass run (7,036 on ``clk`` and 210 on
+``ring_clk``). The 12 chains run from ``scan_in[n]`` to ``scan_out[n]``.
+Chains 0 to 10 hold the core flops, 639 or 640 each, in bands from south to
+north, and chain 11 holds the 210 ring flops. SDFHx1 has only an inverted
+output, so a bit shifted through a chain of odd length comes out inverted.
+
+In ``shift`` both clocks run at 10 ns with ``scan_en`` at 1, which also
+opens every clock gate. There is no test-mode pin, and sign-off times the
+``func`` and ``shift`` modes only. Change ``scan_en`` only while the clocks
+are stopped, because its tree is bounded by 7000 ps and its hold is not
+checked.
+
+A0 and B0
+---------
+
+B0 is an ECO script on the routed A0 database and is signed off as a second
+configuration with the same limits. Its SDCs differ from A0's in two values:
+
+* The hold uncertainty is 10 ps on ``clk`` and ``ring_clk``, in place of
+  5 ps.
+* The transition limit on data nets is 140 ps, in place of 200 ps.
+
+The clock-net limit stays at 80 ps, and everything else, from the periods
+and the 30 ps setup uncertainty to the port budgets and exceptions, is as
+in A0. Logic, clock tree, macros, pins and outline are frozen, and no clock
+cell is touched. The ECO may add or resize at most 4% of the instances and
+move at most 2% of the placed cells, setup must still close at 900 MHz,
+and hold cells stay within 10% of the standard-cell area.
+
+The B0 LEF and pin positions are therefore those of A0, and your floorplan,
+pin access and supply connection do not change. The GDS, netlist and SPEF
+change with the added and resized cells, and the Liberty views are written
+again from the B0 database and its SDC. Time B0 only with the B0 views and
+constraints, and check the clock balance and port arcs with them. A0 is
+signed off. B0 is not yet: its first ECO round left 22 pins over the 140 ps
+limit, and ``runs/b0.rst`` gives its state.
