@@ -312,6 +312,7 @@ The B0 LEF and pin positions are therefore those of A0, and your floorplan,
 pin access and supply connection do not change. The GDS, netlist and SPEF
 change with the added and resized cells, and the Liberty views are written
 again from the B0 database and its SDC. Time B0 only with the B0 views and
-constraints, and check the clock balance and port arcs with them. A0 is
-signed off. B0 is not yet: its first ECO round left 22 pins over the 140 ps
-limit, and ``runs/b0.rst`` gives its state.
+constraints, and check the clock balance and port arcs with them. Both
+revisions are signed off. B0 added 304 cells and resized 157 (461 of the
+2,134 allowed), moved 24 (of 1,067) and rerouted 1,000 nets, and
+``runs/b0.rst`` records it.

@@ -15,7 +15,8 @@ and 200 ps. Run against an A0 copy with B0's values it failed::
    sdc values: FAIL, data transition limit is 200 ps, expected 140 ps
 
 The ECO (``eco/b0.tcl``, ``make b0``) is a script on the routed, signed-off
-A0 database, in a flow variant of its own (``b0``). A0's database, GDS, RTL,
+A0 database, in flow variants of its own (``b0`` for the first round and
+``b0_2`` for the second). A0's database, GDS, RTL,
 constraints and flow scripts are not changed by it, so ``make`` still
 rebuilds A0 exactly.
 
@@ -221,19 +222,79 @@ strengthened four drivers, and then stopped in ``repair_design``::
    and net 'net11853' at grid (132525, 28785): found route to 18 pins, expected 19
 
 On the first round's database the incremental global route does not cover
-every pin of some nets, so the second round now times its new nets on the
-placement estimate (``B0_ESTIMATE=placement``) instead. That run had not
-ended when this record was written, so B0 has no passing sign-off yet.
+every pin of some nets, so the second round times its new nets on the
+placement estimate (``B0_ESTIMATE=placement``). Run so, on the first
+round's sign-off parasitics, it strengthened the same four drivers, put 14
+repeaters on the 12 nets still over, and added 4 delay cells where the
+repeaters had taken hold below its 4 ps margin: 18 cells added and 4
+resized, none moved, 46 nets routed again, with the router's markers at
+357, 31, 16, 3, 3 and 0. Its own timing stayed at +14.6 ps setup and
++4.0 ps hold.
+
+The sign-off run on the second round's database, its GDS and the
+synthesized netlist, with ``--record`` for B0's rows in
+``runs/signoff.csv``::
+
+   SIGNOFF PASS esker_ec_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check counted 304 cells added, 157 resized, 24 moved and none
+removed, and 1,000 nets rerouted, with logic, clock tree, ports, pins, pin
+order and outline unchanged; the goals gave 461 cells changed against 2,134
+and 24 moved against 1,067. The project's checks on the database passed
+(floorplan and scan, the scan shift through all 12 chains, the four-state
+reset run, the clock gate testbench, SDC values, bump feed points and the
+targets at both corners).
+
+.. list-table:: A0 under B0's constraints, and B0 signed off (ps; slew pins at SS / TT / FF)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - A0 under B0's constraints
+     - B0
+   * - Setup, func, SS / TT / FF
+     - +12.3 / +197.5 / +287.1
+     - +14.6 / +199.6 / +286.3
+   * - Setup, shift, SS / TT / FF
+     - +502.7 / +693.7 / +789.3
+     - +503.1 / +693.7 / +789.3
+   * - Hold, both modes, SS / TT / FF
+     - +9.0 / +4.8 / -1.2
+     - +9.7 / +7.2 / +4.0
+   * - Data slew pins over 140 ps
+     - 754 / 32 / 33
+     - 0 / 0 / 0
+   * - Worst data slew at SS
+     - 179.9
+     - 133.3
+   * - Port registers from the mean arrival, SS / TT / FF
+     - 38.0 / 24.1 / 17.4
+     - 37.3 / 23.8 / 17.1
+   * - Hold cells, share of cell area
+     - 1,503 cells, 2.08%
+     - 1,565 cells, 2.15%
+   * - SLVT share
+     - 7.16%
+     - 7.26%
+   * - Static IR drop, VDD / VSS (estimate)
+     - 1.85% / 1.73%
+     - 1.85% / 1.73%
+   * - Power on the workload (estimate)
+     - 151.7 mW
+     - 151.7 mW
+
+The second round was run by hand with the commands of ``make b0``, on the
+parasitics of the first round's full sign-off run rather than a separate
+slack check of the same database, and its sign-off run and project checks
+likewise, in the clone of the third pass's A0 results.
 
 Open
 ----
 
-* The second round's result, its sign-off run with ``--record`` (for B0's
-  rows in ``runs/signoff.csv``) and the project's checks on it.
 * One ``make signoff`` from a clean clone that builds and signs off both
-  revisions.
+  revisions has not run.
 * The layers of the first round's resistive routes were not examined. A
   round that keeps new repeaters beside their loads, or that gives the
-  changed nets a minimum routing layer, may avoid the second round.
-
+  changed nets a minimum routing layer, may make the second round
+  unnecessary.
 

@@ -160,6 +160,15 @@ A dash marks a figure that the run did not reach.
      - 0 (router), DRC check passes
      - 7,233.7 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.4%)
 
+   * - ``b0``, second round
+     - GDS and sign-off, SIGNOFF PASS, project checks pass
+     - +14.6
+     - 0
+     - +4.0 (10 ps uncertainty), 0 slew pins
+     - -
+     - 0 (router), DRC check passes
+     - 7,236.1 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.4%)
+
 Records
 -------
 
