@@ -18,8 +18,8 @@ ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 
 .PHONY: ci ci-checks model-check cases function gate-check synth units floorplan place \
 	early check-floorplan loops picture xcheck targets scan-sim sdc-values \
-	bump-sources gds eco signoff project-checks signoff-a0 b0-constraints \
-	b0-baseline b0-classes b0 b0-round signoff-b0 unit-picture worst-paths views view-set views-readback readback-set clean
+	bump-sources gds eco signoff project-checks signoff-a0 signoff-a0-run b0-constraints \
+	b0-baseline b0-classes b0 b0-round signoff-b0 signoff-b0-run unit-picture worst-paths views view-set views-readback readback-set clean
 
 # Continuous integration
 # The function checks run beside synthesis and placement, and the three
@@ -144,12 +144,21 @@ eco: gds
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
 
 # Sign-off of both revisions
-# Each configuration's sign-off run is followed by the project's own checks
-# on the same database, and a failure of A0 does not stop B0.
+# A0 is built to its final database first. Its sign-off run and project
+# checks then go beside B0's ECO, which starts from that database, and B0's
+# sign-off follows. A failure of A0 does not stop B0. SIGNOFF_FLAGS holds the
+# release bars, under which nothing may be open; SIGNOFF_FLAGS= gives the
+# plain run.
+SIGNOFF_FLAGS ?= --release
 signoff:
+	$(MAKE) --no-print-directory eco
 	status=0; \
-	$(MAKE) --no-print-directory signoff-a0 || status=1; \
-	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	( $(MAKE) --no-print-directory signoff-a0-run > $(BUILD)/signoff_a0.log 2>&1 ) & a0=$$!; \
+	if $(MAKE) --no-print-directory b0; then \
+	  $(MAKE) --no-print-directory signoff-b0-run || status=1; \
+	else status=1; echo "make b0: FAIL"; fi; \
+	wait $$a0 || status=1; \
+	cat $(BUILD)/signoff_a0.log; \
 	echo "make signoff: A0 and B0 $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
@@ -177,26 +186,34 @@ project-checks:
 SIGNOFF_OUT := $(BUILD)/signoff/esker_ec
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 signoff-a0: eco
+	$(MAKE) --no-print-directory signoff-a0-run
+
+signoff-a0-run:
+	test -s $(FINAL_ODB)
 	cp $(RESULTS)/1_synth.odb $(ECO_RESULTS)/
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks CHECK_NAME=a0 CHECK_OUT=$(SIGNOFF_OUT) \
 	  CHECK_FINAL_ODB=$(FINAL_ODB) || status=1; \
-	echo "make signoff-a0: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	echo "make signoff-a0-run: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 # B0 constraints: a copy of A0's with the B0 patch applied
+# The copy is made beside the old one and replaces it only where it differs,
+# so that a check run beside B0's flow leaves the files in use in place.
 B0_DIR := $(BUILD)/b0
 B0_SDC_DIR := $(B0_DIR)/constraints
 b0-constraints:
-	rm -rf $(B0_DIR)
-	mkdir -p $(B0_DIR)
-	cp -r constraints $(B0_DIR)/
-	patch -s -d $(B0_DIR) -p1 --no-backup-if-mismatch < eco/b0_constraints.patch
+	rm -rf $(B0_DIR).new
+	mkdir -p $(B0_DIR).new
+	cp -r constraints $(B0_DIR).new/
+	patch -s -d $(B0_DIR).new -p1 --no-backup-if-mismatch < eco/b0_constraints.patch
 	for mode in func shift; do \
-	  python3 scripts/check_sdc_values.py $(B0_SDC_DIR)/esker_ec_$$mode.sdc \
+	  python3 scripts/check_sdc_values.py $(B0_DIR).new/constraints/esker_ec_$$mode.sdc \
 	    --hold-uncertainty-ps 10 --max-transition-ps 140 || exit 1; \
 	done
+	if diff -r -q $(B0_DIR).new $(B0_DIR) >/dev/null 2>&1; then rm -rf $(B0_DIR).new; \
+	else rm -rf $(B0_DIR) && mv $(B0_DIR).new $(B0_DIR); fi
 
 # B0 baseline: the unchanged A0 database under the B0 constraints
 # Only the timing group differs from A0's run; its parasitics are the ones
@@ -262,11 +279,15 @@ b0-round:
 B0_SIGNOFF_OUT := $(BUILD)/signoff/esker_ec_b0
 B0_FINAL_ODB := $(B0_RESULTS)/6_final.odb
 signoff-b0: b0
+	$(MAKE) --no-print-directory signoff-b0-run
+
+signoff-b0-run:
+	test -s $(B0_FINAL_ODB)
 	status=0; \
-	signoff run $(B0_CONFIG) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) || status=1; \
+	signoff run $(B0_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks CHECK_NAME=b0 CHECK_OUT=$(B0_SIGNOFF_OUT) \
 	  CHECK_FINAL_ODB=$(B0_FINAL_ODB) || status=1; \
-	echo "make signoff-b0: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	echo "make signoff-b0-run: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 # Placement picture by unit, with the clock tree and the worst setup path at SS
