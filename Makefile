@@ -307,8 +307,10 @@ worst-paths:
 
 # Hand-off views of both revisions
 # A timing view for each sign-off corner, each written in a session of its
-# own from the sign-off run's parasitics; the abstract LEF, the netlist and
-# each mode's constraints with them, and the GDS and parasitics copied.
+# own from the sign-off run's parasitics: a late and an early library, made
+# from the nominal model with the margins that the same session measures
+# (scripts/view_margins.py). The abstract LEF, the netlist and each mode's
+# constraints with them, and the GDS and parasitics copied.
 VIEWS := $(abspath $(BUILD)/views)
 views:
 	$(MAKE) --no-print-directory view-set VIEW_NAME=a0 VIEW_VARIANT=eco \
@@ -316,6 +318,7 @@ views:
 	$(MAKE) --no-print-directory view-set VIEW_NAME=b0 VIEW_VARIANT=b0_2 \
 	  VIEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) VIEW_SIGNOFF=$(abspath $(B0_SIGNOFF_OUT))
 
+VIEW_OBJECTS = $(FLOW_WORK)/objects/asap7/esker_ec/$(VIEW_VARIANT)
 view-set:
 	test -s $(VIEW_SDC_DIR)/esker_ec_func.sdc
 	for corner in SS TT FF; do \
@@ -325,6 +328,10 @@ view-set:
 	  VIEW_DIR=$(VIEWS)/$(VIEW_NAME) VIEW_PHYSICAL=$$([ $$corner = TT ] && echo 1 || echo 0) \
 	    $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  python3 scripts/view_margins.py $(VIEW_OBJECTS)/esker_ec_$${corner}_nominal.lib \
+	    $(VIEW_OBJECTS)/esker_ec_$${corner}_margins.tsv $(VIEWS)/$(VIEW_NAME)/esker_ec_$$corner.lib \
+	    $(VIEWS)/$(VIEW_NAME)/esker_ec_$${corner}_early.lib || exit 1; \
+	  cp $(VIEW_OBJECTS)/esker_ec_$${corner}_margins.tsv $(VIEWS)/$(VIEW_NAME)/ || exit 1; \
 	  cp $(VIEW_SIGNOFF)/parasitics/$$corner.spef $(VIEWS)/$(VIEW_NAME)/esker_ec_$$corner.spef || exit 1; \
 	done
 	VIEW_ODB=$(FLOW_WORK)/results/asap7/esker_ec/$(VIEW_VARIANT)/6_final.odb \

@@ -432,13 +432,17 @@ set view_lib $view_dir/esker_ec_$corner.lib
 if {[info exists ::env(VIEW_LIB)] && $::env(VIEW_LIB) ne ""} {
   set view_lib [file join $project $::env(VIEW_LIB)]
 }
+set early_lib $view_dir/esker_ec_${corner}_early.lib
+if {[info exists ::env(VIEW_EARLY_LIB)] && $::env(VIEW_EARLY_LIB) ne ""} {
+  set early_lib [file join $project $::env(VIEW_EARLY_LIB)]
+}
 set view_lef $view_dir/esker_ec.lef
-foreach file [list $view_lib $view_lef $flat_table] {
+foreach file [list $view_lib $early_lib $view_lef $flat_table] {
   if {![file readable $file]} {
     stop "cannot read $file"
   }
 }
-puts "views_readback: view $view_lib"
+puts "views_readback: view $view_lib, early $early_lib"
 read_liberty $view_lib
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -448,6 +452,8 @@ set view_cells [get_lib_cells -quiet */esker_ec]
 if {[llength $view_cells] != 1} {
   stop "$view_lib does not hold exactly one esker_ec cell"
 }
+# The early library serves the top's earliest analysis, as a top reads it.
+read_liberty -min $early_lib
 set master [[ord::get_db] findMaster esker_ec]
 if {$master eq "NULL"} {
   stop "$view_lef holds no esker_ec macro"
@@ -604,9 +610,10 @@ close $table
 
 # Compare each interface's worst slack with the flat block's, inputs and outputs apart
 # A view figure above the flat one is optimistic. Each row also gives the largest optimism of any one port.
-# Note that the view's setup and hold arcs are single nominal values that hold the clock tree's insertion
-# delay, which the top's derates do not reach, and that its clock-to-output arcs keep only the slowest
-# path, which hold checks take too. Both show here as optimism.
+# The view is the late library for every analysis and the early library for the earliest; without the
+# margins that flow/views.tcl measures, their setup and hold arcs miss the block's on-chip variation and
+# the input slew, and their clock-to-output arcs hold only the latest path, and all three show here as
+# optimism.
 set groups [dict create]
 foreach port $bits {
   if {$port in $bounded} {
