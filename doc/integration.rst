@@ -18,19 +18,21 @@ After ``make signoff``, ``make views`` writes the views of both revisions
 into ``build/views/a0`` and ``build/views/b0``, from each revision's final
 database and the parasitics of its sign-off run.
 
-=======================================  ======================================================
-File                                     Contents
-=======================================  ======================================================
-``esker_ec.gds``                         layout of the final database
-``esker_ec.lef``                         abstract with signal pins, supply straps and obstructions
-``esker_ec_SS.lib``, ``_TT``, ``_FF``    timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
-``esker_ec.v``                           netlist without physical-only cells
-``esker_ec_SS.spef``, ``_TT``, ``_FF``   parasitics of the sign-off run
-``esker_ec_func.sdc``, ``_shift.sdc``    constraints of each mode as sign-off read them
-=======================================  ======================================================
+===============================================  ======================================================
+File                                             Contents
+===============================================  ======================================================
+``esker_ec.gds``                                 layout of the final database
+``esker_ec.lef``                                 abstract with signal pins, supply straps and obstructions
+``esker_ec_SS.lib``, ``_TT``, ``_FF``            timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+``esker_ec_SS_early.lib``, ``_TT``, ``_FF``      the same views for the earliest analysis (``read_liberty -min``)
+``esker_ec_SS_margins.tsv``, ``_TT``, ``_FF``    the margins per port that the views carry, in ps
+``esker_ec.v``                                   netlist without physical-only cells
+``esker_ec_SS.spef``, ``_TT``, ``_FF``           parasitics of the sign-off run
+``esker_ec_func.sdc``, ``_shift.sdc``            constraints of each mode as sign-off read them
+===============================================  ======================================================
 
-``flow/views.tcl`` writes each Liberty view in an OpenROAD session that
-loads one corner only, because with more than one corner loaded the fast
+``flow/views.tcl`` writes each corner's views in an OpenROAD session that
+loads that corner only, because with more than one corner loaded the fast
 view takes the slow corner's clock-to-output. The model is written from
 the functional constraints (``scan_en`` at 0) without their
 ``set_driving_cell`` commands, since ``write_timing_model`` would otherwise
@@ -41,43 +43,87 @@ shift SDC. The three SPEF files are one extraction, as the kit has one set
 of RC rules. Take the outline from the LEF, since the ``area`` of the
 Liberty views (14,352.7 um2) is not the outline area (28,875.4 um2).
 
-The timing views are optimistic
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Margins in the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` gives a model of nominal delays. Your derates reach
+its clock-to-output arcs, but not its setup and hold checks, whose single
+values hold the clock insertion delay and the path to the port register;
+and its clock-to-output arc is the latest path's, which your hold analysis
+would take as well. Used as written, the model was optimistic against flat
+timing of the block by up to 39 ps of input setup at SS and 20 ps of input
+hold at FF. The same session therefore times every port twice, with
+sign-off's derates (5%, 10% on the macros) and without them, and
+``scripts/view_margins.py`` applies what it measures to the model:
+
+* ``setup`` and ``hold``, added to each input's checks: the slack that the
+  derates take from that port's worst path, less the variation of the
+  reference register, which your port delays already hold;
+* ``early``, taken from each output's clock-to-output arcs in the early
+  library: the gap between the latest and the earliest arrival at that
+  port.
+
+Read both libraries of a corner, the early one with ``read_liberty -min``,
+and apply your own derates to the block as to your cells. The margins are
+listed in the ``*_margins.tsv`` files beside the views.
+
+Read-back
+~~~~~~~~~
 
 ``make views-readback`` times the block flat, from its database and the
-sign-off SPEF under the port budgets, and then a wrapper that holds the
-block as its Liberty view and LEF, under the same budgets and the same 5%
-OCV derates, and compares the worst slack of each interface. The flat
-timing reproduces the sign-off run's output slack to 0.001 ps. The views do
-not: on the A0 views of the second_pass database they came out more
-optimistic than flat timing by these amounts (ps), against a tolerance of
-4 ps for the interpolation of the view's tables.
+sign-off SPEF under the port budgets, and checks that the flat figures of
+the outputs equal the sign-off run's (within 1 ps). It then times a
+wrapper that holds the block as its LEF and both libraries, under the same
+budgets, derates, loads and drivers, and compares the worst slack of each
+interface, inputs and outputs apart, and of each port, against a tolerance
+of 4 ps of optimism, the spread of the model's own tables (measured with
+no derates: 3.7 ps at one port).
 
-=================  ========  ========  ========  ========
-Interface          SS setup  TT setup  TT hold   FF hold
-=================  ========  ========  ========  ========
-``coef_`` in       38.1      27.7      25.9      20.1
-``coef_`` out      7.3       4.1       11.0      9.0
-``laneN_`` in      34.9      26.3      23.8      18.9
-``laneN_`` out     7.4       4.1       9.4       7.3
-``ctx_`` in        39.3      28.8      21.7      16.9
-``ctx_`` out       7.4       4.2       8.6       6.6
-``ring_in_`` in    23.4      15.7      10.0      9.2
-``ring_out_`` out  10.2      6.9       2.6       2.0
-=================  ========  ========  ========  ========
+The table gives, for each interface and check, the largest optimism of
+the views at any one port (ps; below zero the view is pessimistic there),
+from ``make views`` and ``make views-readback`` on the databases and
+sign-off parasitics of both revisions (``runs/views.rst``). A star marks a
+row over the tolerance. The flat block reproduced the sign-off run's output
+figures to 0.01 ps at every corner of both revisions.
 
-The causes lie in ``write_timing_model``. Its setup and hold arcs are
-single nominal values that contain the clock insertion delay, so the top's
-5% OCV never reaches the clock and data paths inside them. Its
-clock-to-output arcs keep only the slowest path, which the top then uses
-for hold as well. Its clock arcs assume an ideal edge at the pin, and its
-scalar input checks assume no input slew. The reset inputs, which the block
-bounds by a maximum delay that ignores clock latency, become clocked setup
-checks in the view and are not comparable. Use the Liberty views for
-planning and budgeting only, and time the block's interfaces for sign-off
-from ``esker_ec.v`` and the SPEF of the corner, which the flat run shows to
-be exact. If you time with the views, subtract the figures above from the
-slack of each interface.
+=============================  =====  =====  =====  =====  =====  =====
+Interface, check               A0 SS  A0 TT  A0 FF  B0 SS  B0 TT  B0 FF
+=============================  =====  =====  =====  =====  =====  =====
+``coef_`` in, setup            -1.2   -0.1   -      -1.3   -0.1   -
+``coef_`` out, setup           -4.9   -4.0   -      -4.9   -4.0   -
+``laneN_`` in, setup           -2.4   -0.8   -      -2.4   -0.8   -
+``laneN_`` out, setup          -3.2   -3.4   -      -3.2   -3.4   -
+``ctx_`` in, setup             5.0*   2.5    -      7.9*   4.6*   -
+``ctx_`` out, setup            -3.7   -3.2   -      -3.7   -3.2   -
+``ring_in_`` in, setup         7.0*   2.9    -      6.6*   2.9    -
+``ring_out_`` out, setup       -3.1   -3.3   -      -3.1   -3.3   -
+``coef_`` in, hold             -      2.2    1.3    -      2.2    1.3
+``coef_`` out, hold            -      2.7    2.7    -      2.7    2.7
+``laneN_`` in, hold            -      2.1    1.5    -      2.1    1.5
+``laneN_`` out, hold           -      3.5    3.1    -      3.5    3.1
+``ctx_`` in, hold              -      2.1    1.2    -      2.1    1.2
+``ctx_`` out, hold             -      3.5    3.0    -      3.5    3.0
+``ring_in_`` in, hold          -      1.8    2.4    -      1.8    1.6
+``ring_out_`` out, hold        -      3.3    3.0    -      3.3    3.0
+``scan_in`` in, hold           -      1.4    0.9    -      1.4    1.0
+``scan_out`` out, hold         -      4.0*   3.3    -      4.0*   3.3
+=============================  =====  =====  =====  =====  =====  =====
+
+A0 passed 41 of its 44 rows and B0 40 of 44, so the read-back fails on
+both, by the starred rows: it is listed as open.
+
+The driving cell's slew at the first cell inside the block is not in the
+model's scalar checks, and no margin covers it; it is the likely cause of
+the starred input rows (the ring inputs and ``ctx_in_valid`` at SS, and in
+B0 ``ctx_in_data[20]``, whose input net the ECO buffered), but this was not
+shown port by port. The ``scan_out`` rows at TT are 4.0 ps, just over the
+tolerance. If you time with the views, take 8 ps off the ``ctx_`` and
+``ring_in_`` input setup slack at SS and TT. For sign-off of the interfaces, time the block from
+``esker_ec.v`` and the SPEF of the corner, which the flat run shows to be
+exact. A FF view written with the slow and fast corners loaded
+in one session read back 170 to 249 ps optimistic on the outputs' hold and
+failed six rows, and a missing view stops the check.
+
 Outline and pins
 ----------------
 
@@ -122,20 +168,19 @@ port registers sit on ungated leaves. ``ring_clk`` (10,000 ps) is
 asynchronous to ``clk``. In the SS view the ``clk`` pin presents 4.93 fF
 and ``ring_clk`` 4.79 fF. The mean arrival and the port-register spread
 (in ps) come from the clocks check of the third_pass sign-off run. The
-clock-tree path comes from Liberty views of the same database written before
-``flow/views.tcl`` left the input driver out, so it still holds that driver,
-about 23 ps at SS.
+clock-tree path comes from the A0 Liberty views that ``make views`` wrote
+from the same database, without the input driver.
 
 ============  ======  ===============  ====================  ===================
 Clock         Corner  Mean arrival at  Liberty clock-tree    Worst port register
                       the registers    path, rise, min, max  from the mean
 ============  ======  ===============  ====================  ===================
-``clk``       SS      476.2            428.7, 532.2          38.0
-``clk``       TT      350.6            318.3, 388.5          24.1
-``clk``       FF      280.8            256.4, 317.2          17.4
-``ring_clk``  SS      266.1            257.8, 293.7          24.3
-``ring_clk``  TT      198.2            191.2, 223.8          23.2
-``ring_clk``  FF      160.7            154.1, 184.1          21.6
+``clk``       SS      476.2            405.3, 508.0          38.0
+``clk``       TT      350.6            303.9, 373.6          24.1
+``clk``       FF      280.8            246.8, 307.2          17.4
+``ring_clk``  SS      266.1            235.0, 270.0          24.3
+``ring_clk``  TT      198.2            177.3, 209.4          23.2
+``ring_clk``  FF      160.7            144.8, 174.4          21.6
 ============  ======  ===============  ====================  ===================
 
 Each port budget counts from the mean clock arrival at the port registers,
@@ -149,8 +194,8 @@ at FF with the FF view as well.
 
 The setup and hold arcs of the Liberty views are measured from the clock at
 the pin, so they contain the insertion delay. In the SS view, for example,
-a rising ``coef_valid`` needs 278.6 ps of hold after the clock edge at the
-pin. Without the early clock, that hold would have to be met by delay on
+a rising ``coef_valid`` needs 292.3 ps of hold after the clock edge at the
+pin, its margin included. Without the early clock, that hold would have to be met by delay on
 your side.
 
 Port budgets

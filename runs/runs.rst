@@ -188,3 +188,5 @@ Records
   placement by unit and the worst endpoints.
 * ``b0.rst``: the B0 constraints, the baseline's violations by class, and
   the ECO rounds on the routed A0 database.
+* ``views.rst``: the hand-off views of both revisions, their margins and
+  their read-back against flat timing.
