@@ -169,6 +169,23 @@ A dash marks a figure that the run did not reach.
      - 0 (router), DRC check passes
      - 7,236.1 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.4%)
 
+   * - ``release_1_0``, one ``make signoff`` from a clean clone, A0
+     - GDS and sign-off under ``--release``, SIGNOFF PASS, project checks pass
+     - +12.3
+     - 0
+     - +3.8
+     - 0
+     - 0 (router), DRC check passes
+     - as ``third_pass``
+   * - ``release_1_0``, B0 in the same run
+     - GDS and sign-off under ``--release``, SIGNOFF PASS, project checks pass
+     - +14.6
+     - 0
+     - +4.0 (10 ps uncertainty), 0 slew pins
+     - -
+     - 0 (router), DRC check passes
+     - as ``b0``, second round
+
 Records
 -------
 
@@ -188,5 +205,7 @@ Records
   placement by unit and the worst endpoints.
 * ``b0.rst``: the B0 constraints, the baseline's violations by class, and
   the ECO rounds on the routed A0 database.
+* ``release_1_0.rst``: one ``make signoff`` from a clean clone that built
+  and signed off both revisions under the release bars.
 * ``views.rst``: the hand-off views of both revisions, their margins and
   their read-back against flat timing.
