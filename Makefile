@@ -305,7 +305,7 @@ worst-paths:
 	    RUN_LOG_NAME_STEM=worst_paths_$$corner || exit 1; \
 	done
 
-# Hand-off views of both revisions
+# Hand-off views of the three revisions
 # A timing view for each sign-off corner, each written in a session of its
 # own from the sign-off run's parasitics: a late and an early library, made
 # from the nominal model with the margins that the same session measures
@@ -317,6 +317,8 @@ views:
 	  VIEW_SDC_DIR=$(abspath constraints) VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT))
 	$(MAKE) --no-print-directory view-set VIEW_NAME=b0 VIEW_VARIANT=b0_2 \
 	  VIEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) VIEW_SIGNOFF=$(abspath $(B0_SIGNOFF_OUT))
+	$(MAKE) --no-print-directory view-set VIEW_NAME=c0 VIEW_VARIANT=c0_eco \
+	  VIEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) VIEW_SIGNOFF=$(abspath $(C0_SIGNOFF_OUT))
 
 VIEW_OBJECTS = $(FLOW_WORK)/objects/asap7/esker_ec/$(VIEW_VARIANT)
 view-set:
@@ -354,6 +356,8 @@ views-readback:
 	  VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory readback-set VIEW_NAME=b0 VIEW_VARIANT=b0_2 \
 	  VIEW_SIGNOFF=$(abspath $(B0_SIGNOFF_OUT)) || status=1; \
+	$(MAKE) --no-print-directory readback-set VIEW_NAME=c0 VIEW_VARIANT=c0_eco \
+	  VIEW_SIGNOFF=$(abspath $(C0_SIGNOFF_OUT)) || status=1; \
 	echo "make views-readback: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 

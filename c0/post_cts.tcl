@@ -36,21 +36,122 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+# Place of each tree buffer in its tree: the net at the tree's root and the
+# number of tree buffers from that root down to the buffer
+set ::tree_places [dict create]
+proc tree_place {inst} {
+  set name [$inst getName]
+  if {[dict exists $::tree_places $name]} {
+    return [dict get $::tree_places $name]
+  }
+  set net [[$inst findITerm A] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+    lassign [tree_place [$driver getInst]] root depth
+    set place [list $root [expr {$depth + 1}]]
+  } else {
+    set place [list [expr {$net eq "NULL" ? "" : [$net getName]}] 1]
+  }
+  dict set ::tree_places $name $place
+  return $place
+}
+
+# Leaf buffers: tree buffers that drive registers, by their place in a tree
+proc leaf_buffers {block} {
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        dict lappend leaves [tree_place [$driver getInst]] [$driver getInst]
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Hang far registers on a nearer leaf of the same tree and level
+# The tree builder's clusters can take in a register far from the rest: a
+# context-port leaf reached two write-data registers 85 um east of its
+# buffer, and their clocks reached 68.6 ps of transition at TT after routing,
+# against a limit of 60. Such a register moves to the nearest leaf buffer at
+# the same level of the same tree, which is clocked about when its own leaf
+# is, if that buffer is within half the distance.
+set rehome_limit [ord::microns_to_dbu 50.0]
+set leaves [leaf_buffers $block]
+set rehomed 0
+dict for {place buffers} $leaves {
+  foreach buffer $buffers {
+    set output [$buffer findITerm Y]
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} {
+        continue
+      }
+      set distance [pin_distance $output $iterm]
+      if {$distance <= $rehome_limit} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach other $buffers {
+        if {$other eq $buffer} {
+          continue
+        }
+        set other_distance [pin_distance [$other findITerm Y] $iterm]
+        if {$best eq "" || $other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq "" || $best_distance > $rehome_limit / 2} {
+        puts [format "Clock: %s stays %.1f um from its leaf %s" [[$iterm getInst] getName] \
+          [ord::dbu_to_microns $distance] [$buffer getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr rehomed
+      puts [format "Clock: %s moved from %s, %.1f um away, to %s, %.1f um away" [[$iterm getInst] getName] \
+        [$buffer getName] [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+  }
+}
+puts "Clock: $rehomed registers moved to a nearer leaf"
+
 # Hang each macro clock gate on the register tree at its macro's pin
 # Each gate and a buffer after it take the place of A0's macro clock buffer.
-# The gate is fed from the net above the leaf of the nearest register on the
-# tree it was on, and both are placed just outside the macro's pin edge. The
-# low-threshold ICGx1 and BUFx12f drive the pin's 25 fF about 4 ps later at SS
-# and 0.2 ps later at FF than A0's BUFx12 drives both pins of a register
-# file, so that each macro is clocked about when A0's was. An ICGx1 alone
-# would slow the pin to about 270 ps of transition at SS.
+# The gate is fed from the net above a leaf of the tree it was on, at the
+# level of the nearest register's leaf, and both are placed just outside the
+# macro's pin edge. The low-threshold ICGx1 and BUFx12f drive the pin's 25 fF
+# about 4 ps later at SS and 0.2 ps later at FF than A0's BUFx12 drives both
+# pins of a register file, so that each macro is clocked about when A0's was.
+# An ICGx1 alone would slow the pin to about 270 ps of transition at SS.
+# The leaf whose buffer is nearest the pin is taken, and a net above a leaf
+# feeds at most four gates (two macros): fed from the nearest register's
+# leaf alone, the six upper banks of lane 0 put twelve gates on one net, and
+# their clock pins reached 103 ps of transition at SS after routing.
 set gate_master [[ord::get_db] findMaster $::env(ESKER_MACRO_GATE)]
 set buffer_master [[ord::get_db] findMaster $::env(ESKER_MACRO_CLOCK_BUFFER)]
 if {$gate_master eq "NULL" || $buffer_master eq "NULL"} {
   utl::error FLW 987 "No master $::env(ESKER_MACRO_GATE) or $::env(ESKER_MACRO_CLOCK_BUFFER) for the macro clocks."
 }
+set gates_per_feed 4
 set gap [ord::microns_to_dbu 3.0]
 set sinks_by_net [dict create]
+set gates_on_feed [dict create]
 set ::macro_neighbours {}
 set index 0
 foreach entry $::macro_gates {
@@ -67,23 +168,39 @@ foreach entry $::macro_gates {
   if {![llength $sinks]} {
     utl::error FLW 988 "Clock net $source_name reaches no register after the tree."
   }
-  lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
   foreach sink $sinks {
-    lassign [$sink getAvgXY] found sink_x sink_y
-    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    set distance [pin_distance $iterm $sink]
     if {$best == "" || $distance < $best_distance} {
       set best $sink
       set best_distance $distance
     }
   }
-  set leaf [$best getNet]
-  set feed $leaf
-  set leaf_driver [[$leaf getFirstOutput] getInst]
+  lassign [$iterm getAvgXY] found x y
+
+  # Take the nearest leaf at that leaf's level whose feed has room
+  set leaf_driver [[[$best getNet] getFirstOutput] getInst]
+  set feed [$best getNet]
   if {[is_tree_buffer $leaf_driver]} {
-    set feed [[$leaf_driver findITerm A] getNet]
+    set candidates {}
+    foreach buffer [dict get $leaves [tree_place $leaf_driver]] {
+      lappend candidates [list [pin_distance [$buffer findITerm Y] $iterm] $buffer]
+    }
+    set feed ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set above [[[lindex $candidate 1] findITerm A] getNet]
+      set count [expr {[dict exists $gates_on_feed [$above getName]] ? [dict get $gates_on_feed [$above getName]] : 0}]
+      if {$count < $gates_per_feed} {
+        set feed $above
+        break
+      }
+    }
+    if {$feed eq ""} {
+      utl::error FLW 993 "No net above a leaf has room for the gate of $macro_name/$pin_name."
+    }
   }
+  dict incr gates_on_feed [$feed getName]
 
   # Put the buffer between the gate and the pin, and feed the gate
   set gated [$iterm getNet]
