@@ -104,6 +104,16 @@ c0-project-checks:
 	echo "project checks c0: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# Clock transition at the macro clock gates
+# The gates' clock pins and the gated nets at SS on the sign-off
+# parasitics, against the constraints' 80 ps on clock paths. The sign-off
+# clocks check judges the macro pins; the gates are no sinks.
+c0-gate-slews:
+	CHECK_ODB=$(abspath $(C0_FINAL_ODB)) CHECK_SDC=$(abspath $(B0_SDC_DIR))/esker_ec_func.sdc \
+	CHECK_SPEF=$(abspath $(C0_SIGNOFF_OUT))/parasitics/SS.spef \
+	  $(C0_ORFS) FLOW_VARIANT=c0_eco NUM_CORES=1 run RUN_SCRIPT=$(abspath c0/gate_slews.tcl) \
+	  RUN_LOG_NAME_STEM=gate_slews
+
 # C0's function checks on its RTL
 c0-function: c0-rtl b0-constraints
 	signoff run $(C0_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -119,4 +129,4 @@ c0-ci: c0-rtl b0-constraints
 	tests/gates_c0/run.sh
 
 .PHONY: c0-rtl c0-synth c0-floorplan c0-place c0-cts c0-grt c0-gds c0-eco signoff-c0 signoff-c0-run \
-	c0-project-checks c0-function c0-gate-check c0-ci
+	c0-project-checks c0-gate-slews c0-function c0-gate-check c0-ci

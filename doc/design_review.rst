@@ -365,3 +365,26 @@ macros have only a typical view.
        a save while its lane codes, with its output held, and holds every
        read after the first to the four-word rule; it does not time the
        first read, which the ports do not show.
+   * - R27
+     - C0's first routed database, after its timing ECO, fails the sign-off
+       clocks check: ``u_ctx.bank_wr_data[14]`` and ``[5]`` reach 68.6 ps of
+       clock transition at TT, against 60 ps. The tree builder put them on a
+       leaf whose buffer and eight other registers lie 85 um west. The same
+       database breaks R25's rule at the gates: the twelve gates of lane 0's
+       banks 0 to 5 hang on one net, ``clknet_4_9__leaf``, whose farthest
+       gate clock pins reach 99.8 ps at SS, and lane 1's coefficient buffer
+       0 gate, on a 118 um net of the ``clk`` tree, reaches 102.7 ps (OpenSTA
+       on the sign-off parasitics); 11 gate clock pins are over 80 ps. The
+       sign-off clocks check does not judge them, since a gate is not a
+       sink, and its electrical check takes the data limit there.
+     - high
+     - C0's clock hook moves a register more than 50 um from its leaf to the
+       nearest leaf at the same level within half that distance, and feeds
+       each gate from the net above the leaf buffer nearest its pin, with at
+       most four gates on one net.
+     - Done in the specification ("Clock tree at the gates") and in
+       ``c0/post_cts.tcl``. The tree stage moved 4 registers and spread
+       lane 0's twelve gates over four nets. ``make c0-gate-slews`` measures
+       the gate pins against 80 ps; on the first routed database it fails
+       with 11 pins over. The sign-off clocks check of the rebuilt database
+       and its gate slews are in ``runs/c0.rst``.

@@ -900,9 +900,30 @@ Clock tree at the gates
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Each gate and one clock buffer after it take the place of A0's macro clock
-buffer. The gate's clock pin is fed from the same point of the tree, the
-net above the leaf of the nearest register on the gate's source clock, and
-both cells are placed just outside the macro's pin edge. The macro pin's
+buffer. The gate's clock pin is fed from the level of the tree that A0
+feeds its buffer from, a net above a leaf at the level of the nearest
+register's leaf on the gate's source clock, and both cells are placed just
+outside the macro's pin edge. Of those nets, the gate takes the one whose
+leaf buffer lies nearest its macro pin, and one net feeds at most four
+gates, those of two macros: when each gate took its nearest register's
+net, the six upper banks of lane 0 put twelve gates on one net, and their
+clock pins reached 99 ps at SS on the routed database.
+
+The constraints set 80 ps on clock paths. The sign-off clocks check judges
+the sinks, registers and macro pins, at TT against 60 ps, and its
+electrical check takes the data limit at the pins inside a tree. The gates'
+clock pins stand where leaf buffers stand, inside the tree, and
+``make c0-gate-slews`` (``c0/gate_slews.tcl``) measures them and the gated
+nets at SS on the sign-off parasitics against the 80 ps. The trees of A0
+and B0 do not meet that figure inside the tree either: A0's released
+database has 67 leaf and root buffer inputs over 80 ps at SS, up to
+114.9 ps.
+
+A register that the tree builder leaves more than 50 um from its leaf
+buffer is moved to the nearest leaf buffer at the same level of the same
+tree, if that buffer lies within half the distance. Two write-data
+registers of the context port were clustered on a leaf 85 um west of them,
+and their clock pins reached 68.6 ps at TT against the limit of 60 ps. The macro pin's
 clock must arrive about when A0's did at SS and FF, because the bank read
 paths have the least setup margin and the macro inputs the least hold
 margin, which B0's constraints, and so C0's, cut by another 5 ps. An ICGx1
