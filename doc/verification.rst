@@ -273,3 +273,12 @@ The bench does not time the first read of a save that waits for its lane,
 which the ports do not show, and holds the level map writes only to
 their order, lane, count and earliest edge, since a stall with no beat
 offered is not visible at the ports either.
+
+The gates' clock pins stand inside the clock tree, where the sign-off
+clocks check, which judges sinks, does not look. ``make -f Makefile -f
+c0.mk c0-gate-slews`` (``c0/gate_slews.tcl``) times the 36 gate clock pins
+and the 36 gated nets of the final database at SS on the sign-off
+parasitics and fails on any over the constraints' 80 ps on clock paths, on
+a count of gates other than 36, or on an input it cannot read. On C0's
+first routed database it failed with 11 gate clock pins over, up to
+102.7 ps; its result on the release database is in ``runs/c0.rst``.
