@@ -1,14 +1,20 @@
-C0, first run
-=============
+==
+C0
+==
 
 C0 is A0's RTL with each of the 36 macro clock pins gated by its own access
 (``c0/rtl.patch``), built under B0's constraints in the ``c0`` flow variant
-(``c0/config.mk``). This record covers the first run, at commit ``b0612ad``
-with the stages started by hand, from synthesis through detailed routing
-to the GDS, and the sign-off command's slack and power checks on that
-routed database before and after the timing ECO. C0 is not signed off,
-and every power figure rests on the typical-only macro views and is an
-estimate.
+(``c0/config.mk``). The first part of this record covers the first run, at
+commit ``b0612ad`` with the stages started by hand, from synthesis through
+detailed routing to the GDS, and the sign-off command's slack and power
+checks on that routed database before and after the timing ECO. Its
+clocks check failed. The second part covers the release build, with the
+clock hook changed, from one ``make signoff-c0`` in a clean clone to the
+full sign-off. Every power figure rests on the typical-only macro views
+and is an estimate.
+
+First run
+=========
 
 Function
 --------
@@ -242,9 +248,220 @@ placed database. The one miss is the clock transition at two register
 clock pins of the context port at TT, 68.6 ps against the limit of 60 ps,
 which the ECO does not touch, since it leaves the clock tree alone.
 
-Not run
--------
+Second run: the release build
+=============================
 
-The fix of the two clock pins' transition, ``make signoff-c0`` with its
-release bars and C0's project checks, the IR drop, DRC and LVS of C0's
-GDS, its views, and the record of what the gates did to the worst paths.
+The first run's database failed the sign-off clocks check at two register
+clock pins of the context port, and its gate clock pins broke the
+constraints' 80 ps on clock paths at 11 pins (review R27). C0's clock hook
+changed in two ways (commit ``744fa8b``), and the run was built again from
+the clock tree stage in the working build, then from nothing by one ``make
+signoff-c0`` in a clean clone of that commit. Both builds gave the same
+routed database (the same MD5 of ``c0/6_final.def``, 5847e901...), as they
+gave the same placed one, at 6 threads for placement and the tree and 10
+for routing.
+
+Clock tree
+----------
+
+* **Registers moved.** The tree builder had clustered
+  ``u_ctx.bank_wr_data[14]`` and ``[5]`` on a leaf whose buffer stood
+  85 um west of them. The hook moved every register more than 50 um from
+  its leaf buffer to the nearest leaf buffer of the same level of the same
+  tree, where one lay within half that distance: those two (to a leaf 6.4
+  and 9.9 um away), one lane 0 CDF register (64.2 to 3.4 um) and one input
+  stage register (60.7 to 15.8 um).
+* **Gate feeds.** Each gate now takes the net above the leaf buffer nearest
+  its macro pin, at the level of its nearest register's leaf, with at most
+  four gates a net. Lane 0's twelve gates of banks 0 to 5, all on
+  ``clknet_4_9__leaf`` in the first run, are on three nets of four, and
+  lane 1's on three nets of four and one of two.
+* **Arrival.** The latest clock at SS at the macro pins spans 521.0 to
+  589.3 ps (first run 521.0 to 591.9 ps), and each pin's comes 10.1 ps
+  before to 51.2 ps after its nearest register's (first run -15.5 to
+  +32.1 ps). Lane 0's banks 4 and 5 now hang on a net whose leaves lie
+  farther from their nearest register, which gives the +51.2 ps. The
+  tree's hold repair inserted 1,146 buffers (first run 1,126), and the
+  stage's estimate gave the same setup, -3.5 ps at SS, as the first run.
+
+Global route and detailed route
+-------------------------------
+
+Global route had 0 overflow again. Before its repair the worst setup path
+at SS was the lane 0 gate enable, at -94.2 ps (first run -45.9 ps), and
+after it the lane 0 symbol count into ``u_regs.symbols[31]``, at -12.5 ps
+(first run +25.2 ps): a 24-stage carry chain launched on the lane 0 tree
+at 551 ps and captured on the ungated tree at 472 ps. Hold at FF was
++10.0 ps, and the west port registers sat -5.7 to +49.1 ps from the mean
+at SS. Detailed routing at 10 threads took 39.6 minutes, its markers
+falling 17893, 2445, 1800, 91, 16, 16, 2, 2, 0, and the flow's own
+extraction gave +7.4 ps of setup at SS (first run +15.2 ps).
+
+The sign-off command's slack check on that routed database gave +7.38 ps
+of setup at SS, and 12 hold endpoints at FF missed by up to 7.0 ps, the
+worst a read address input of lane 1's bank 0; its clocks check on the same
+database passed, with a worst clock transition of 45.6 ps at TT (at
+``g_lane[0].u_binarizer.u_forward_fifo.entries[86]``) and the port
+registers within 31.5 ps of the mean at SS.
+
+Timing ECO
+----------
+
+``make c0-eco`` ran the timing ECO on the sign-off parasitics of that
+database::
+
+   ECO: before repair, on sign-off parasitics
+   worst slack max 7.4
+   worst slack min -7.0
+   ECO: 52 cells added, 0 removed, 3 resized, 0 moved
+   ECO: 106 nets to route again
+
+and the rerouted nets' markers fell 625, 33, 31, 2, 2, 0. The clean build
+took 2 hours 8 minutes from nothing to the ECO's GDS.
+
+Sign-off
+--------
+
+The sign-off step of that ``make signoff-c0`` stopped at once, with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``: the target passed ``--release --record``, and C0
+had no rows in ``runs/signoff.csv`` yet. Its project checks then passed
+except the targets check, which found no sign-off parasitics. On the same
+build, ``signoff run signoff/esker_ec_c0.toml --record`` then passed every
+check (SIGNOFF PASS, 30 passed; antenna, rebuilt, levels and record not
+applicable), in 15 minutes, and wrote C0's 17 rows; A0's and B0's rows
+are unchanged (commit ``c0a37cb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Release database
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +3.1 ps
+     - +211.4 ps
+     - +286.6 ps
+   * - Setup, shift
+     - +559.7 ps
+     - +719.8 ps
+     - +809.2 ps
+   * - Hold, both modes (10 ps uncertainty)
+     - +12.9 ps
+     - +8.4 ps
+     - +1.6 ps
+   * - Port registers against the mean arrival (``clk``, within 55.5 ps)
+     - 31.3 ps
+     - 33.5 ps
+     - 34.8 ps
+
+The worst setup path at SS runs inside lane 1's CDF stage, from
+``adapt_nsyms[2]`` to ``fwd_record[109]``, and the worst hold path at FF
+is lane 1's bank 1 read enable, from ``addr_nwords[1]`` into the macro's
+``ren_in``.
+
+* **Clocks:** worst clock transition 45.6 ps at TT, at
+  ``g_lane[0].u_binarizer.u_forward_fifo.entries[86]`` (limit 60 ps; the
+  first run 68.6 ps); 0 of 7,253 pins over.
+* **Electrical:** worst transition 131.4 ps at SS, at the input of a leaf
+  buffer of the ungated tree, against 140 ps.
+* **Static IR drop:** 1.05% on VDD and 0.90% on VSS (A0 1.85% and 1.73%),
+  limit 2.5% a rail.
+* **DRC and LVS:** the deck's 258 rules, no shorts, no opens of 57,796
+  nets, no missing wire or label.
+* **Frozen:** ports, pins, pin order and outline equal A0's placed
+  database.
+* **Equivalence:** 7,291 registers, 161 outputs and 2,636 macro inputs
+  proved equal to the synthesised netlist.
+* **Gate-level simulation:** the 12 bench runs on the synthesised and the
+  final netlist, each from four starting states.
+* **Goals:** 1.9939 symbols a cycle, 28,875 um2, 76.244 mW against
+  110 mW.
+
+Power by group
+--------------
+
+Power on the workload at TT, from the sign-off power check of the record
+run (estimates, as the macros have typical views only). The macros' rows
+are their power beyond the views' stated power (2.5 mW a register file,
+3.0 mW an SRAM), which is in the total and the macro figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Group
+     - A0 (mW)
+     - C0 (mW)
+   * - Total (``power_mw``)
+     - 151.71
+     - 76.24
+   * - Macros (``macro_power_mw``)
+     - 134.37
+     - 59.11
+   * - CDF banks, beyond their stated power
+     - 62.23
+     - 5.42
+   * - Level maps, beyond their stated power
+     - 9.94
+     - 0.57
+   * - Coefficient buffers, beyond their stated power
+     - 10.20
+     - 1.13
+   * - Macro clock buffers
+     - 0.46
+     - 0.03
+   * - Macro clock gates (36)
+     - -
+     - 0.02
+   * - Clock tree (``clock_power_mw``)
+     - 6.82
+     - 6.44
+   * - Registers (``sequential_power_mw``)
+     - 7.22
+     - 7.19
+   * - Combinational cells
+     - 3.30
+     - 3.50
+   * - Leakage
+     - 2.65
+     - 2.65
+
+The macros' clock pins, 82.4 mW of A0's total beyond the stated power,
+take 7.1 mW of C0's. C0 meets the goal of 110 mW by 33.8 mW.
+
+What the gates cost
+-------------------
+
+* **Cells and area:** 36 ICGx1 gates and 36 BUFx12f buffers in place of
+  A0's 20 BUFx12 macro buffers. The final database has 56,733 cells and
+  7,544.0 um2 of standard cells, against B0's 53,672 cells and
+  7,236.1 um2 under the same constraints; hold cells take 2,647 cells and
+  258.9 um2 (3.43% of the cell area, B0 2.15%).
+* **Setup:** the worst path at SS is +3.1 ps, inside lane 1's CDF stage
+  and not through a gate; before the ECO the worst was the symbol count
+  from lane 0 into ``u_regs.symbols[31]``.
+* **Hold:** the worst path at FF, +1.6 ps, ends at a bank's read enable,
+  the macro inputs having the least hold margin under 10 ps of
+  uncertainty, as the review expected.
+
+Gate clock transitions
+----------------------
+
+``c0/gate_slews.tcl`` on the release database with the record run's SS
+parasitics fails: 9 of the 36 gate clock pins are over the constraints'
+80 ps on clock paths, against 11 in the first run::
+
+   gate slews: FAIL 36 gates, 9 pins over 80 ps at SS, worst 103.9 ps at g_lane[1].u_coef0.u_clock_gate.u_cell/CLK
+
+The gated nets, gate to pin buffer, stay at or under 37 ps. Lane 0's banks
+0 and 1 reach 80.3 to 81.2 ps, lane 1's banks 0 and 1 91.7 to 92.3 ps,
+and lane 1's coefficient buffer 0 103.9 ps, where the ungated tree's net
+above the nearest leaf spans 118 um. A four-gate cap does not bound the
+wire of the net a gate joins. Sign-off's electrical check passes these
+pins against the data limit, and A0's released tree has 67 buffer inputs
+over 80 ps at SS, up to 114.9 ps, so the figure is not met inside any of
+the three trees. A gate tree built with the gates as sinks, or a buffer
+ahead of a gate whose net is long, was not tried.
