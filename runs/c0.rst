@@ -332,6 +332,25 @@ check (SIGNOFF PASS, 30 passed; antenna, rebuilt, levels and record not
 applicable), in 15 minutes, and wrote C0's 17 rows; A0's and B0's rows
 are unchanged (commit ``c0a37cb``).
 
+With the rows committed, ``make signoff-c0-run`` on the same build at
+commit ``c0a37cb`` ran the sign-off under ``--release`` and C0's project
+checks, in 20.6 minutes::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS esker_ec_c0: 31 passed; not applicable: antenna, rebuilt, levels
+   sdc values: PASS
+   XCHECK PASS
+   GATE CHECK PASS
+   24 passed, 0 failed                                   (floorplan, on the final database)
+   14 passed, 0 failed                                   (scan shift, 7,248 scan flops)
+   check_targets: 5 passed, 0 failed, 0 open at the slow corner
+   check_targets: 5 passed, 0 failed, 0 open at the fast corner
+   project checks c0: PASS
+   make signoff-c0-run: PASS
+
+The targets check gives 6.58% SLVT cells (limit 28%), 3.43% hold cell
+area (limit 10%) and 55.55% utilization.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20

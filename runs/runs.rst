@@ -209,6 +209,22 @@ A dash marks a figure that the run did not reach.
      - -
      - 0 (router)
      - as ``c0``, 56 cells added and 1 resized
+   * - ``c0``, release build, ``make signoff-c0`` in a clean clone of ``744fa8b``
+     - GDS before the ECO; the clock hook moves 4 registers and spreads the gates; flow's own extraction +7.4 ps
+     - +7.4
+     - 0
+     - -7.0 (10 ps uncertainty), 12 endpoints
+     - 0
+     - 0 (router)
+     - A0's outline and macros; the same routed DEF as the working build's
+   * - ``c0_eco``, its timing ECO, then ``--record`` and ``make signoff-c0-run`` at ``c0a37cb``
+     - SIGNOFF PASS under ``--release`` (31 checks), project checks pass, 76.2 mW
+     - +3.1
+     - 0
+     - +1.6 (10 ps uncertainty)
+     - 0
+     - 0 (router), DRC check passes
+     - 52 cells added and 3 resized
 
 Records
 -------
@@ -233,5 +249,7 @@ Records
   and signed off both revisions under the release bars.
 * ``views.rst``: the hand-off views of both revisions, their margins and
   their read-back against flat timing.
-* ``c0.rst``: C0's RTL checks and its first run to the GDS, with the macro
-  clock gates in the clock tree, and its power against A0's by group.
+* ``c0.rst``: C0's RTL checks, its first run to the GDS, and its release
+  build signed off under the release bars, with the macro clock gates in
+  the clock tree, its power against A0's by group and its gates' clock
+  transitions.
