@@ -374,14 +374,34 @@ through that pin (the specification's "Macro clock gates"), and the
 context port's save read enable is registered a cycle earlier. Nothing
 changes at the ports: C0 keeps A0's function, port list, pin positions and
 order, outline, macro places and power grid, so it drops into A0's place,
-and it is built under B0's constraints. On the workload at TT its first
-routed database draws an estimated 76.2 mW, against 151.7 mW for A0, all
-of the saving in the macros (``runs/c0.rst``).
+and it is built under B0's constraints. On the workload at TT its signed
+off database draws an estimated 76.2 mW, against 151.7 mW for A0, all of
+the saving in the macros (``runs/c0.rst``).
 
 In shift the macro gates are open, as the lane and context gates are, so
 the macros are clocked while the chains shift, as in A0. C0 has 39 clock
 gate cells, A0's three and the 36 macro gates, which the flow sizes to a
 low-threshold ICGx1 with a BUFx12f after it at each macro's clock pin.
 
-C0 is not signed off yet, and its views are not written. Until they are,
-plan with A0's LEF, which C0 keeps, and time with A0's or B0's views.
+C0 is signed off under B0's constraints, and ``make views`` writes its
+views beside A0's and B0's (``build/views/c0``), with the same files:
+GDS, abstract LEF, late and early Liberty views at SS, TT and FF with
+their margins, netlist, SPEF and each mode's SDC. They read back against
+flat timing on all 44 rows, within 0.8 ps (``runs/views.rst``). Its LEF
+has A0's pins and outline, so the floorplan made for A0 holds. What
+differs at the top:
+
+* **Timing:** the worst setup slack inside the block is +3.1 ps at SS and
+  the worst hold slack +1.6 ps at FF, both under 10 ps of hold
+  uncertainty, against B0's +14.6 and +4.0 ps. Flat timing at a top has
+  read hold inside a block 4 to 6 ps worse than the block alone, so C0's
+  macro inputs are the first place to look at the top's hold.
+* **Clock:** the port registers of ``clk`` lie within 31.3 ps of their
+  mean arrival at SS (B0 37.3 ps), and the mean comes at 473 ps at SS.
+* **Power:** 76.2 mW on the workload at TT, of which 59.1 mW in the
+  macros; the static IR drop is 1.05% on VDD and 0.90% on VSS from the
+  same bumps.
+* **Transitions inside the tree:** nine of the gates' clock pins see 80 to
+  104 ps at SS, over the 80 ps that the constraints set on clock paths
+  but within the sign-off limits; A0's and B0's trees exceed the same
+  figure at their own buffer inputs (``runs/c0.rst``).

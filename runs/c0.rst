@@ -469,9 +469,10 @@ What the gates cost
 Gate clock transitions
 ----------------------
 
-``c0/gate_slews.tcl`` on the release database with the record run's SS
-parasitics fails: 9 of the 36 gate clock pins are over the constraints'
-80 ps on clock paths, against 11 in the first run::
+``make c0-gate-slews`` (``c0/gate_slews.tcl``) on the release database
+with the release sign-off's SS parasitics fails: 9 of the 36 gate clock
+pins are over the constraints' 80 ps on clock paths, against 11 in the
+first run::
 
    gate slews: FAIL 36 gates, 9 pins over 80 ps at SS, worst 103.9 ps at g_lane[1].u_coef0.u_clock_gate.u_cell/CLK
 
@@ -484,3 +485,11 @@ pins against the data limit, and A0's released tree has 67 buffer inputs
 over 80 ps at SS, up to 114.9 ps, so the figure is not met inside any of
 the three trees. A gate tree built with the gates as sinks, or a buffer
 ahead of a gate whose net is long, was not tried.
+
+Views
+-----
+
+``make view-set`` and ``make readback-set`` for C0, as ``make views`` and
+``make views-readback`` run them, on the release build with the release
+sign-off's parasitics: the views read back on 44 of 44 rows, within
+0.8 ps at SS, 0.6 ps at TT and 0.4 ps at FF (``runs/views.rst``).

@@ -147,9 +147,28 @@ views on the same databases.
      - FF
      - 12 of 12
      - 12 of 12, largest +0.4
+   * - C0
+     - SS
+     - -
+     - 10 of 10, largest +0.8
+   * - C0
+     - TT
+     - -
+     - 22 of 22, largest +0.6
+   * - C0
+     - FF
+     - -
+     - 12 of 12, largest +0.4
+
+C0's views were written and read back by the same ``make view-set`` and
+``make readback-set`` (``VIEW_NAME=c0``, ``VIEW_VARIANT=c0_eco``), as ``make
+views`` and ``make views-readback`` now run them, on the release build of
+``runs/c0.rst`` with the parasitics of its ``--release`` sign-off run, at
+commit ``c0a37cb``: 5 minutes to write, 4.6 to read back, ``readback c0:
+PASS``.
 
 The flat block reproduced the sign-off run's output figures within 0.01 ps
-at every corner of both revisions. No port of either revision reads back
+at every corner of the three revisions. No port of any revision reads back
 more than 0.8 ps optimistic, and the output setup rows match to 0.0 ps.
 What is left is mostly the clock driving cell's delay into the view's clock
 pin: the model gives the ``clk`` pin one capacitance, 4.93 fF at SS, while
