@@ -403,5 +403,5 @@ differs at the top:
   same bumps.
 * **Transitions inside the tree:** nine of the gates' clock pins see 80 to
   104 ps at SS, over the 80 ps that the constraints set on clock paths
-  but within the sign-off limits; A0's and B0's trees exceed the same
-  figure at their own buffer inputs (``runs/c0.rst``).
+  but within the sign-off limits; A0's tree, which B0 keeps, exceeds the
+  same figure at 67 of its own buffer inputs (``runs/c0.rst``).

@@ -914,8 +914,8 @@ the sinks, registers and macro pins, at TT against 60 ps, and its
 electrical check takes the data limit at the pins inside a tree. The gates'
 clock pins stand where leaf buffers stand, inside the tree, and
 ``make c0-gate-slews`` (``c0/gate_slews.tcl``) measures them and the gated
-nets at SS on the sign-off parasitics against the 80 ps. The trees of A0
-and B0 do not meet that figure inside the tree either: A0's released
+nets at SS on the sign-off parasitics against the 80 ps. A0's tree, which
+B0 keeps, does not meet that figure inside the tree either: A0's released
 database has 67 leaf and root buffer inputs over 80 ps at SS, up to
 114.9 ps.
 
