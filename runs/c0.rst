@@ -454,8 +454,10 @@ take 7.1 mW of C0's. C0 meets the goal of 110 mW by 33.8 mW.
 What the gates cost
 -------------------
 
-* **Cells and area:** 36 ICGx1 gates and 36 BUFx12f buffers in place of
-  A0's 20 BUFx12 macro buffers. The final database has 56,733 cells and
+* **Cells and area:** 36 ICGx1 gates and 36 BUFx12f buffers, 0.262 um2
+  each by the library's LEF (18.9 um2 in all), in place of A0's 20 BUFx12
+  macro buffers (0.233 um2 each, 4.7 um2), 0.19% of the cell area. The
+  final database has 56,733 cells and
   7,544.0 um2 of standard cells, against B0's 53,672 cells and
   7,236.1 um2 under the same constraints; hold cells take 2,647 cells and
   258.9 um2 (3.43% of the cell area, B0 2.15%).
