@@ -381,6 +381,11 @@ The worst setup path at SS runs inside lane 1's CDF stage, from
 is lane 1's bank 1 read enable, from ``addr_nwords[1]`` into the macro's
 ``ren_in``.
 
+* **Insertion and skew:** the mean clock arrival at ``clk``'s port
+  registers is 473.2 ps at SS (A0 476.2, B0 475.8 ps), and at
+  ``ring_clk``'s 295.7 ps (A0 266.1 ps); the port registers of ``clk`` lie
+  within 31.3 ps of their mean (A0 38.0, B0 37.3 ps). The macro pins'
+  arrivals are given under the clock tree above.
 * **Clocks:** worst clock transition 45.6 ps at TT, at
   ``g_lane[0].u_binarizer.u_forward_fifo.entries[86]`` (limit 60 ps; the
   first run 68.6 ps); 0 of 7,253 pins over.
