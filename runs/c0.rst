@@ -351,6 +351,23 @@ checks, in 20.6 minutes::
 The targets check gives 6.58% SLVT cells (limit 28%), 3.43% hold cell
 area (limit 10%) and 55.55% utilization.
 
+One clean run
+-------------
+
+With the rows in, one ``make signoff-c0`` from a clean clone of commit
+``c0a37cb``, with an empty build folder, built C0 from nothing, signed it
+off and ran its project checks in 1 hour 40 minutes (6,015 s)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS esker_ec_c0: 31 passed; not applicable: antenna, rebuilt, levels
+   project checks c0: PASS
+   make signoff-c0-run: PASS
+
+Its routed database before the ECO (``c0/6_final.def``, 5847e901...) and
+its final database (``c0_eco/6_final.def``, 3be27356...) equal those of
+the build from ``744fa8b``, and every sign-off figure above is the same in
+both runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20

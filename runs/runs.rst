@@ -225,6 +225,14 @@ A dash marks a figure that the run did not reach.
      - 0
      - 0 (router), DRC check passes
      - 52 cells added and 3 resized
+   * - ``release_1_1``, one ``make signoff-c0`` in a clean clone of ``c0a37cb``
+     - SIGNOFF PASS under ``--release`` (31 checks), project checks pass, 1 h 40 min
+     - +3.1
+     - 0
+     - +1.6 (10 ps uncertainty)
+     - 0
+     - 0 (router), DRC check passes
+     - the same final DEF as the build before it
 
 Records
 -------
