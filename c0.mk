@@ -130,3 +130,11 @@ c0-ci: c0-rtl b0-constraints
 
 .PHONY: c0-rtl c0-synth c0-floorplan c0-place c0-cts c0-grt c0-gds c0-eco signoff-c0 signoff-c0-run \
 	c0-project-checks c0-gate-slews c0-function c0-gate-check c0-ci
+
+# C0's placement by unit, as A0's unit picture
+c0-unit-picture:
+	UNIT_ODB=$(abspath $(C0_FINAL_ODB)) UNIT_SPEF=$(abspath $(C0_SIGNOFF_OUT))/parasitics/SS.spef \
+	UNIT_DIR=$(abspath $(BUILD))/units_c0 \
+	  $(C0_ORFS) FLOW_VARIANT=c0_eco run RUN_SCRIPT=$(abspath flow/unit_picture.tcl) RUN_LOG_NAME_STEM=unit_picture
+	cp $(BUILD)/units_c0/placement_units_small.png runs/c0_placement_units.png
+.PHONY: c0-unit-picture

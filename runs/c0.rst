@@ -510,6 +510,20 @@ over 80 ps at SS, up to 114.9 ps, so the figure is not met inside any of
 the three trees. A gate tree built with the gates as sinks, or a buffer
 ahead of a gate whose net is long, was not tried.
 
+Layout
+------
+
+.. image:: c0_placement_units.png
+   :alt: C0's final database coloured by unit, with the clock tree and the
+         worst setup path at SS
+   :width: 900
+
+C0's final database coloured by unit (``make c0-unit-picture``, on the
+database of the clean run). The placement follows A0's: the same macro
+places and pins, the CDF stages among the bank rows in the middle, the
+range coders and the context port in the east. The worst setup path at SS,
++3.1 ps, runs inside lane 1's CDF stage.
+
 Views
 -----
 
