@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 .PHONY: ci ci-checks model-check cases function gate-check synth units floorplan place \
 	early check-floorplan loops picture xcheck targets scan-sim sdc-values \
 	bump-sources gds eco signoff project-checks signoff-a0 signoff-a0-run b0-constraints \
-	b0-baseline b0-classes b0 b0-round signoff-b0 signoff-b0-run unit-picture worst-paths views view-set views-readback readback-set clean
+	b0-baseline b0-classes b0 b0-round signoff-b0 signoff-b0-run clock-slews clock-slews-set unit-picture worst-paths views view-set views-readback readback-set clean
 
 # Continuous integration
 # The function checks run beside synthesis and placement, and the three
@@ -163,7 +163,7 @@ signoff:
 	exit $$status
 
 # Project checks on a final database
-# CHECK_CONFIG, CHECK_OUT, CHECK_FINAL_ODB and CHECK_SDC_DIR name the revision.
+# CHECK_NAME, CHECK_OUT, CHECK_FINAL_ODB and CHECK_SDC_DIR name the revision.
 project-checks:
 	status=0; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
@@ -179,6 +179,8 @@ project-checks:
 	    $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_targets.tcl) \
 	    RUN_LOG_NAME_STEM=targets_$(CHECK_NAME)_$${corner%:*} || status=1; \
 	done; \
+	$(MAKE) --no-print-directory clock-slews-set SLEW_NAME=$(CHECK_NAME) SLEW_ODB=$(abspath $(CHECK_FINAL_ODB)) \
+	  SLEW_SDC_DIR=$(CHECK_SDC_DIR) SLEW_SIGNOFF=$(abspath $(CHECK_OUT)) || status=1; \
 	echo "project checks $(CHECK_NAME): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
@@ -194,7 +196,7 @@ signoff-a0-run:
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks CHECK_NAME=a0 CHECK_OUT=$(SIGNOFF_OUT) \
-	  CHECK_FINAL_ODB=$(FINAL_ODB) || status=1; \
+	  CHECK_FINAL_ODB=$(FINAL_ODB) CHECK_SDC_DIR=$(abspath constraints) || status=1; \
 	echo "make signoff-a0-run: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
@@ -286,8 +288,49 @@ signoff-b0-run:
 	status=0; \
 	signoff run $(B0_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks CHECK_NAME=b0 CHECK_OUT=$(B0_SIGNOFF_OUT) \
-	  CHECK_FINAL_ODB=$(B0_FINAL_ODB) || status=1; \
+	  CHECK_FINAL_ODB=$(B0_FINAL_ODB) CHECK_SDC_DIR=$(abspath $(B0_SDC_DIR)) || status=1; \
 	echo "make signoff-b0-run: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Transition on every clock net, against the 80 ps of the requirements
+# For each revision, the final database on its sign-off run's parasitics at
+# SS, TT and FF, under each mode's constraints, one corner and mode a
+# session (scripts/clock_slews.tcl); scripts/clock_slews.py then gives the
+# pins over the limit by class and the worst nets. The SLEW_* variables of
+# a revision name another database and sign-off run, such as a released one.
+CLOCK_SLEWS := $(abspath $(BUILD)/clock_slews)
+A0_SLEW_ODB ?= $(abspath $(FINAL_ODB))
+A0_SLEW_SIGNOFF ?= $(abspath $(SIGNOFF_OUT))
+B0_SLEW_ODB ?= $(abspath $(B0_FINAL_ODB))
+B0_SLEW_SIGNOFF ?= $(abspath $(B0_SIGNOFF_OUT))
+C0_SLEW_ODB ?= $(abspath $(C0_FINAL_ODB))
+C0_SLEW_SIGNOFF ?= $(abspath $(C0_SIGNOFF_OUT))
+clock-slews: b0-constraints
+	status=0; \
+	$(MAKE) --no-print-directory clock-slews-set SLEW_NAME=a0 SLEW_ODB=$(A0_SLEW_ODB) \
+	  SLEW_SDC_DIR=$(abspath constraints) SLEW_SIGNOFF=$(A0_SLEW_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory clock-slews-set SLEW_NAME=b0 SLEW_ODB=$(B0_SLEW_ODB) \
+	  SLEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) SLEW_SIGNOFF=$(B0_SLEW_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory clock-slews-set SLEW_NAME=c0 SLEW_ODB=$(C0_SLEW_ODB) \
+	  SLEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) SLEW_SIGNOFF=$(C0_SLEW_SIGNOFF) || status=1; \
+	echo "make clock-slews: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# One revision: SLEW_NAME, SLEW_ODB, SLEW_SDC_DIR and SLEW_SIGNOFF
+clock-slews-set:
+	rm -rf $(CLOCK_SLEWS)/$(SLEW_NAME)
+	status=0; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    CHECK_ODB=$(SLEW_ODB) CHECK_SDC=$(SLEW_SDC_DIR)/esker_ec_$$mode.sdc \
+	    CHECK_SPEF=$(SLEW_SIGNOFF)/parasitics/$$corner.spef CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    CHECK_OUT=$(CLOCK_SLEWS)/$(SLEW_NAME)/$${corner}_$$mode \
+	      $(ORFS) FLOW_VARIANT=clock_slews NUM_CORES=1 run RUN_SCRIPT=$(abspath scripts/clock_slews.tcl) \
+	      RUN_LOG_NAME_STEM=$(SLEW_NAME)_$${corner}_$$mode 2>&1 | grep "^clock slews" ; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	  done; \
+	done; \
+	python3 scripts/clock_slews.py $(CLOCK_SLEWS)/$(SLEW_NAME) || status=1; \
 	exit $$status
 
 # Placement picture by unit, with the clock tree and the worst setup path at SS

@@ -85,7 +85,8 @@ signoff-c0-run:
 
 # C0's project checks
 # Bump feed points, SDC values, four-state reset and clock gates on C0's
-# RTL, then the floorplan, scan shift and targets on its final database.
+# RTL, then the floorplan, scan shift, targets and clock net transitions on
+# its final database.
 c0-project-checks:
 	status=0; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
@@ -101,18 +102,10 @@ c0-project-checks:
 	    $(C0_ORFS) FLOW_VARIANT=c0_eco run RUN_SCRIPT=$(abspath scripts/check_targets.tcl) \
 	    RUN_LOG_NAME_STEM=targets_c0_$${corner%:*} || status=1; \
 	done; \
+	$(MAKE) --no-print-directory clock-slews-set SLEW_NAME=c0 SLEW_ODB=$(abspath $(C0_FINAL_ODB)) \
+	  SLEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) SLEW_SIGNOFF=$(abspath $(C0_SIGNOFF_OUT)) || status=1; \
 	echo "project checks c0: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
-
-# Clock transition at the macro clock gates
-# The gates' clock pins and the gated nets at SS on the sign-off
-# parasitics, against the constraints' 80 ps on clock paths. The sign-off
-# clocks check judges the macro pins; the gates are no sinks.
-c0-gate-slews:
-	CHECK_ODB=$(abspath $(C0_FINAL_ODB)) CHECK_SDC=$(abspath $(B0_SDC_DIR))/esker_ec_func.sdc \
-	CHECK_SPEF=$(abspath $(C0_SIGNOFF_OUT))/parasitics/SS.spef \
-	  $(C0_ORFS) FLOW_VARIANT=c0_eco NUM_CORES=1 run RUN_SCRIPT=$(abspath c0/gate_slews.tcl) \
-	  RUN_LOG_NAME_STEM=gate_slews
 
 # C0's function checks on its RTL
 c0-function: c0-rtl b0-constraints
@@ -129,7 +122,7 @@ c0-ci: c0-rtl b0-constraints
 	tests/gates_c0/run.sh
 
 .PHONY: c0-rtl c0-synth c0-floorplan c0-place c0-cts c0-grt c0-gds c0-eco signoff-c0 signoff-c0-run \
-	c0-project-checks c0-gate-slews c0-function c0-gate-check c0-ci
+	c0-project-checks c0-function c0-gate-check c0-ci
 
 # C0's placement by unit, as A0's unit picture
 c0-unit-picture:

@@ -1,0 +1,183 @@
+Clock net transitions
+=====================
+
+The requirements hold clock nets to 80 ps of transition, and the
+constraints carry it as ``set_max_transition -clock_path 80``. Sign-off's
+clocks check judges the slew at the sinks at TT (60 ps), and its electrical
+check holds the pins inside a tree to the data limit (200 ps for A0, 140 ps
+for B0 and C0), so neither judges the 80 ps inside the trees. ``make
+clock-slews`` does (``scripts/clock_slews.tcl``, summary by
+``scripts/clock_slews.py``).
+
+The check
+---------
+
+For each revision it reads the final database, the mode's constraints and
+the sign-off run's parasitics of one corner in a session of its own, for SS,
+TT and FF and for ``func`` and ``shift``. It walks the trees of ``clk`` and
+``ring_clk`` in the database from the two ports, through buffers, inverters
+and clock gates, to the pins that take the clock, and judges the rise and
+fall slew at every pin of every net it reaches: the port net, the upper
+levels, the leaf nets, the nets that feed a clock gate (``feed``), the nets
+that a gate drives (``gated``) and the register and macro clock pins
+(``sink``). It fails on a pin over 80 ps, on a timer clock network that
+holds other nets than the walk, on a net whose pins differ between the
+database and the timer, on a register or macro clock pin off the trees, on
+a pin without a slew, on an unannotated clock net, and on a missing or
+unread input. The tree stage and the global route stage run the same walk
+in their own sessions on their estimates (``flow/clock_estimate.tcl``)
+against a lower figure, as a forecast; the check on the final database
+decides.
+
+Release 1.1, measured
+---------------------
+
+``make clock-slews-set`` on the databases of release 1.1 (A0's final DEF
+``7281719a...``, B0's ``b2d58fa5...``, C0's ``3be27356...``) with the
+parasitics of their release sign-off runs. It fails on all three, which is
+the check's bad input. The per-session lines:
+
+.. code-block:: text
+
+   clock slews: FAIL SS func: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 68 pins over 80 ps (port 0, upper 66, leaf 0, feed 0, gated 2, sink 0); worst 114.9 ps at clkbuf_0_g_lane[0].u_binarizer.clk/A on g_lane\[0\].u_binarizer.clk
+   clock slews: FAIL SS shift: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 68 pins over 80 ps (port 0, upper 66, leaf 0, feed 0, gated 2, sink 0); worst 114.9 ps at clkbuf_0_g_lane[0].u_binarizer.clk/A on g_lane\[0\].u_binarizer.clk
+   clock slews: FAIL TT func: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 33 pins over 80 ps (port 0, upper 33, leaf 0, feed 0, gated 0, sink 0); worst 94.7 ps at clkbuf_leaf_12_ring_clk/A on clknet_1_0__leaf_ring_clk
+   clock slews: FAIL TT shift: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 33 pins over 80 ps (port 0, upper 33, leaf 0, feed 0, gated 0, sink 0); worst 94.7 ps at clkbuf_leaf_12_ring_clk/A on clknet_1_0__leaf_ring_clk
+   clock slews: FAIL FF func: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 34 pins over 80 ps (port 0, upper 34, leaf 0, feed 0, gated 0, sink 0); worst 95.0 ps at clkbuf_leaf_0_clk_regs/A on clknet_4_0__leaf_clk_regs
+   clock slews: FAIL FF shift: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 34 pins over 80 ps (port 0, upper 34, leaf 0, feed 0, gated 0, sink 0); worst 95.0 ps at clkbuf_leaf_0_clk_regs/A on clknet_4_0__leaf_clk_regs
+   clock slews: FAIL SS func: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 68 pins over 80 ps (port 0, upper 66, leaf 0, feed 0, gated 2, sink 0); worst 114.8 ps at clkbuf_0_g_lane[0].u_binarizer.clk/A on g_lane\[0\].u_binarizer.clk
+   clock slews: FAIL SS shift: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 68 pins over 80 ps (port 0, upper 66, leaf 0, feed 0, gated 2, sink 0); worst 114.8 ps at clkbuf_0_g_lane[0].u_binarizer.clk/A on g_lane\[0\].u_binarizer.clk
+   clock slews: FAIL TT func: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 32 pins over 80 ps (port 0, upper 32, leaf 0, feed 0, gated 0, sink 0); worst 93.8 ps at clkbuf_leaf_13_clk_regs/A on clknet_4_1__leaf_clk_regs
+   clock slews: FAIL TT shift: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 32 pins over 80 ps (port 0, upper 32, leaf 0, feed 0, gated 0, sink 0); worst 93.8 ps at clkbuf_leaf_13_clk_regs/A on clknet_4_1__leaf_clk_regs
+   clock slews: FAIL FF func: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 33 pins over 80 ps (port 0, upper 33, leaf 0, feed 0, gated 0, sink 0); worst 94.9 ps at clkbuf_leaf_13_clk_regs/A on clknet_4_1__leaf_clk_regs
+   clock slews: FAIL FF shift: 680 nets, 9111 pins, 7287 sinks, 466 dummy loads; 33 pins over 80 ps (port 0, upper 33, leaf 0, feed 0, gated 0, sink 0); worst 94.9 ps at clkbuf_leaf_13_clk_regs/A on clknet_4_1__leaf_clk_regs
+   clock slews: FAIL SS func: 727 nets, 9224 pins, 7289 sinks, 483 dummy loads; 92 pins over 80 ps (port 0, upper 54, leaf 0, feed 38, gated 0, sink 0); worst 131.4 ps at clkbuf_leaf_50_clk_regs/A on clknet_4_1__leaf_clk_regs
+   clock slews: FAIL SS shift: 727 nets, 9224 pins, 7289 sinks, 483 dummy loads; 92 pins over 80 ps (port 0, upper 54, leaf 0, feed 38, gated 0, sink 0); worst 131.4 ps at clkbuf_leaf_50_clk_regs/A on clknet_4_1__leaf_clk_regs
+   clock slews: FAIL TT func: 727 nets, 9224 pins, 7289 sinks, 483 dummy loads; 58 pins over 80 ps (port 0, upper 35, leaf 0, feed 23, gated 0, sink 0); worst 128.2 ps at clkbuf_leaf_50_clk_regs/A on clknet_4_1__leaf_clk_regs
+   clock slews: FAIL TT shift: 727 nets, 9224 pins, 7289 sinks, 483 dummy loads; 58 pins over 80 ps (port 0, upper 35, leaf 0, feed 23, gated 0, sink 0); worst 128.2 ps at clkbuf_leaf_50_clk_regs/A on clknet_4_1__leaf_clk_regs
+   clock slews: FAIL FF func: 727 nets, 9224 pins, 7289 sinks, 483 dummy loads; 56 pins over 80 ps (port 0, upper 33, leaf 0, feed 23, gated 0, sink 0); worst 131.6 ps at clkbuf_leaf_50_clk_regs/A on clknet_4_1__leaf_clk_regs
+   clock slews: FAIL FF shift: 727 nets, 9224 pins, 7289 sinks, 483 dummy loads; 56 pins over 80 ps (port 0, upper 33, leaf 0, feed 23, gated 0, sink 0); worst 131.6 ps at clkbuf_leaf_50_clk_regs/A on clknet_4_1__leaf_clk_regs
+
+Both modes give the same pins; the clock trees see no case analysis. Pins
+over 80 ps by class (``func``; ``gated`` counts the lane 0 gate's output
+and the root buffer's input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - SS
+     - TT
+     - FF
+   * - A0
+     - 68 pins on 11 nets: upper 66, gated 2
+     - 33 on 5 nets: upper 33
+     - 34 on 5 nets: upper 34
+   * - B0
+     - 68 on 11 nets: upper 66, gated 2
+     - 32 on 4 nets: upper 32
+     - 33 on 4 nets: upper 33
+   * - C0
+     - 92 on 11 nets: upper 54, feed 38
+     - 58 on 8 nets: upper 35, feed 23
+     - 56 on 7 nets: upper 33, feed 23
+
+No port net, leaf net or sink is over at any corner. The misses occur at
+all three corners: the upper levels' wires dominate their slew, so FF is
+hardly better than SS, and only the lane 0 gate's net, whose ICGx1 drives
+the wire alone, falls under 80 ps at TT and FF.
+
+The worst nets of each class at SS (the check's summary, ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, class
+     - Net
+     - Driver, fanout
+     - Wire, load
+     - Slew
+   * - A0 upper
+     - ``clknet_1_0__leaf_ring_clk``
+     - BUFx12, 8
+     - 165.0 um, 43.8 fF
+     - 105.3 ps
+   * - A0 upper
+     - ``clknet_4_1__leaf_clk_regs``
+     - BUFx12, 9
+     - 130.5 um, 31.4 fF
+     - 98.2 ps
+   * - A0 upper
+     - ``clknet_4_0__leaf_clk_regs``
+     - BUFx12, 12
+     - 116.0 um, 30.3 fF
+     - 97.0 ps
+   * - A0 gated
+     - ``g_lane[0].u_binarizer.clk``
+     - ICGx1, 1
+     - 33.6 um, 7.3 fF
+     - 114.9 ps
+   * - A0 leaf
+     - ``clknet_macro_12``
+     - BUFx12, 2
+     - 3.5 um, 50.4 fF
+     - 66.3 ps
+   * - A0 port
+     - ``clk``
+     - port (BUFx2 driving cell), 1
+     - 34.6 um, 4.9 fF
+     - 42.9 ps
+   * - B0 upper
+     - ``clknet_4_1__leaf_clk_regs``
+     - BUFx12, 9
+     - 130.5 um, 31.4 fF
+     - 98.3 ps
+   * - B0 gated
+     - ``g_lane[0].u_binarizer.clk``
+     - ICGx1, 1
+     - 33.6 um, 7.3 fF
+     - 114.8 ps
+   * - C0 feed
+     - ``clknet_4_1__leaf_clk_regs``
+     - BUFx12, 14
+     - 146.9 um, 36.5 fF
+     - 131.4 ps
+   * - C0 feed
+     - ``clknet_4_12_0_g_lane[1].u_binarizer.clk``
+     - BUFx12, 14
+     - 137.8 um, 47.1 fF
+     - 102.1 ps
+   * - C0 upper
+     - ``clknet_4_0__leaf_clk_regs``
+     - BUFx12, 13
+     - 121.4 um, 36.4 fF
+     - 124.9 ps
+   * - C0 upper
+     - ``clknet_1_0_0_ctx_clk``
+     - BUFx12, 9
+     - 164.1 um, 46.1 fF
+     - 102.2 ps
+   * - C0 port
+     - ``ring_clk``
+     - port (BUFx2 driving cell), 1
+     - 32.2 um, 8.6 fF
+     - 71.0 ps
+
+Causes, by class:
+
+* **Upper levels** (all three revisions). The nets that join a leaf of the
+  tree builder's upper levels to its sink cluster buffers run 100 to 165 um,
+  mostly on M6, with 8 to 16 loads. Two things make them long. The builder
+  stops dividing a region once it holds at most 15 clusters, so a leaf net
+  serves up to 15 (after clustering up to 25) buffers. And its obstruction
+  handling moves branch points off the macros: the coefficient SRAMs fill
+  the west end from x = 16 to 86 um, so the branch points for the
+  registers west of and above them were moved to x = 88 to 101 um, and
+  their nets ran back 90 um to buffers at x = 13 um. Where sinks of one
+  small tree lie in two groups (``ring_clk``, ``ctx_clk``), the builder's
+  branch points sit between the groups, and one net spans both.
+* **Gated net** (A0, B0). The tree builder places the first buffer below a
+  clock gate among the gate's sinks, so lane 0's ICGx1 drives 34 um to it.
+* **Gate feeds** (C0). C0 hangs its macro gates on the nets above the
+  leaves, which are those same long upper nets; a gate adds its branch and
+  its 0.6 fF to a net of 14 loads over 147 um.
