@@ -39,3 +39,10 @@ foreach inst [$block getInsts] {
 # A0's hook finds no macro pin on a clock net
 set ::macro_clock_pins {}
 puts "Clock: [llength $::macro_gates] macro clock gates taken off their nets"
+
+# Bound the fanout of the tree's levels, as A0's tree setup does
+# (flow/cts.tcl); the bound is lifted after the tree is built.
+if {[info exists ::env(ESKER_CTS_MAX_FANOUT)] && $::env(ESKER_CTS_MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(ESKER_CTS_MAX_FANOUT) [current_design]
+  puts "Clock: tree levels bounded to a fanout of $::env(ESKER_CTS_MAX_FANOUT)"
+}

@@ -22,5 +22,8 @@ proc esker_clock_estimate {stage estimate} {
     set ::clock_slews_verdict FAIL
   }
   set ::clock_slews_in_session 0
+  # The estimate leaves the arrivals to be found again; find them, so that
+  # later reports in the stage see timed paths
+  find_timing_paths -path_delay max -group_path_count 1
   puts "Clock estimate after $stage: $::clock_slews_verdict against $::env(CHECK_LIMIT) ps"
 }

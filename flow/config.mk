@@ -63,8 +63,31 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export ESKER_FUNC_SDC = $(PROJECT_DIR)/constraints/esker_ec_func.sdc
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+# The tree builder's obstruction handling moved the branch points for the
+# registers by the coefficient SRAMs 90 um away from them, off the macros;
+# without it, the points stay by their sinks and the wires pass over the
+# macros on M5 to M7.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none \
+	-no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
+# Tree construction (cts.tcl, post_cts.tcl): the fanout of the upper levels;
+# gated roots at their gates and port roots at their pins; the distance past
+# which a load moves to a nearer net of its level or, failing that, gets a
+# repeater where the placement estimate puts its net over the repair target
+# (ps); the macro clock buffers and the repeaters.
+export ESKER_CTS_MAX_FANOUT ?= 4
+export ESKER_GATE_ROOTS ?= 1
+export ESKER_PORT_ROOTS ?= 1
+export ESKER_TREE_REACH ?= 50
+export ESKER_TREE_MAX_FANOUT ?= 10
+export ESKER_TREE_SPAN ?= 80
+export ESKER_CLOCK_REPAIR_TARGET ?= 60
+export ESKER_MACRO_BUFFER ?= BUFx16f_ASAP7_75t_L
+export ESKER_CLOCK_REPEATER ?= BUFx12_ASAP7_75t_L
+# The clock net check, run on the estimates of the tree and global route
+# stages against a figure below the 80 ps limit (clock_estimate.tcl)
+export ESKER_CLOCK_SLEWS_TCL = $(PROJECT_DIR)/scripts/clock_slews.tcl
+export ESKER_CLOCK_ESTIMATE_LIMIT ?= 65
 
 # Hold margin for repair after the tree
 # The hooks hand it to the flow as HOLD_SLACK_MARGIN. Set here under that name,

@@ -33,3 +33,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock: [llength $::macro_clock_pins] macro clock pins taken off their nets"
+
+# Bound the fanout of the tree's levels
+# The tree builder stops dividing the die for its upper levels once a region
+# holds at most 15 sink clusters, and the nets that then join up to 15 (and,
+# after clustering, up to 25) cluster buffers spanned 100 to 165 um and
+# reached 105 ps at SS. A design fanout limit is the builder's only other
+# stop: it then divides further and clusters no more sinks than the limit.
+# The limit is lifted again once the tree is built (post_cts.tcl), so that
+# it reaches no data net.
+if {[info exists ::env(ESKER_CTS_MAX_FANOUT)] && $::env(ESKER_CTS_MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(ESKER_CTS_MAX_FANOUT) [current_design]
+  puts "Clock: tree levels bounded to a fanout of $::env(ESKER_CTS_MAX_FANOUT)"
+}

@@ -171,6 +171,8 @@ set net_class [dict create]
 set net_order {}
 set sinks {}
 set dummies 0
+set tree_buffers 0
+set tree_gates 0
 set off_clock {}
 foreach clock $clock_ports {
   set bterm [$block findBTerm $clock]
@@ -210,6 +212,9 @@ foreach clock $clock_ports {
         }
         if {[is_gate $inst]} {
           set feeds_gate 1
+          incr tree_gates
+        } else {
+          incr tree_buffers
         }
         foreach output $outputs {
           lappend loads [list $output [expr {[is_gate $inst] ? "gated" : "tree"}] $tree [expr {$depth + 1}]]
@@ -431,8 +436,9 @@ foreach class {port upper leaf feed gated sink} {
   lappend counts "$class [expr {[dict exists $class_over $class] ? [dict get $class_over $class] : 0}]"
 }
 set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
-puts [format "clock slews: %s %s %s%s: %d nets, %d pins, %d sinks, %d dummy loads; %d pins over %.0f ps (%s); worst %.1f ps at %s on %s" \
-  $verdict $corner $mode [expr {$estimate eq "" ? "" : " (estimate after $estimate)"}] [llength $net_order] $pins [llength $sinks] $dummies $over $limit \
+puts [format "clock slews: %s %s %s%s: %d nets, %d pins, %d sinks, %d buffers and inverters, %d gates, %d dummy loads; %d pins over %.0f ps (%s); worst %.1f ps at %s on %s" \
+  $verdict $corner $mode [expr {$estimate eq "" ? "" : " (estimate after $estimate)"}] [llength $net_order] $pins [llength $sinks] \
+  $tree_buffers $tree_gates $dummies $over $limit \
   [join $counts ", "] $worst $worst_pin $worst_net]
 if {$in_session} {
   set ::clock_slews_verdict $verdict
