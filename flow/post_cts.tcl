@@ -99,13 +99,29 @@ proc tree_sinks {net} {
 # that driver is within half the
 # distance and drives fewer than ESKER_TREE_MAX_FANOUT loads; the number of
 # buffers from the root to each sink stays as it was.
+# A non-inverting buffer that drives a clock net: the only drivers between
+# which a load may move, since the data buffers and inverters of the logic
+# match the tree's masters too
+proc is_clock_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {[[$output getNet] getSigType] eq "CLOCK"}]
+}
+
 proc tree_depths {block} {
-  # Depth of each tree buffer below the net its tree starts from: a port, a
-  # clock gate's output or the output of any cell that is no tree buffer
+  # Depth of each clock buffer below the net its chain of non-inverting
+  # clock buffers starts from: a port, a clock gate's output, an inverter's
+  # output or the output of any other cell. Two buffers at the same depth
+  # below the same net give the same clock.
   set depths [dict create]
   set pending {}
   foreach inst [$block getInsts] {
-    if {[is_tree_buffer $inst]} {
+    if {[is_clock_buffer $inst]} {
       lappend pending $inst
     }
   }
@@ -118,7 +134,7 @@ proc tree_depths {block} {
     set input [$inst findITerm A]
     set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-    if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+    if {$driver ne "NULL" && [is_clock_buffer [$driver getInst]]} {
       lassign [::tree_depth_of [$driver getInst] depths] root depth
       set place [list $root [expr {$depth + 1}]]
     } else {
@@ -170,13 +186,10 @@ proc reach_far_loads {block reach max_fanout} {
   # Drivers by tree and depth
   set groups [dict create]
   foreach inst [$block getInsts] {
-    if {![is_tree_buffer $inst] || ![dict exists $depths [$inst getName]]} {
+    if {![is_clock_buffer $inst] || ![dict exists $depths [$inst getName]]} {
       continue
     }
     set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
     # Same root, same depth from it and same height above the sinks
     dict lappend groups [list {*}[dict get $depths [$inst getName]] [tree_height $inst heights]] $inst
   }

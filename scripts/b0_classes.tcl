@@ -274,7 +274,7 @@ proc origin_of {name} {
   if {[regexp {^(place|hold|wire|rebuffer|load_slew|input|output|clone|split|max_length|fanout)[0-9]+$} $name -> kind]} {
     return $kind
   }
-  if {[regexp {^(clkbuf|clkload|delaybuf)} $name]} {
+  if {[regexp {^(clkbuf|clkload|delaybuf|clkrep)} $name]} {
     return clock
   }
   return rtl
