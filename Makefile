@@ -324,7 +324,7 @@ clock-slews-set:
 	  for mode in func shift; do \
 	    CHECK_ODB=$(SLEW_ODB) CHECK_SDC=$(SLEW_SDC_DIR)/esker_ec_$$mode.sdc \
 	    CHECK_SPEF=$(SLEW_SIGNOFF)/parasitics/$$corner.spef CHECK_CORNER=$$corner CHECK_MODE=$$mode \
-	    CHECK_OUT=$(CLOCK_SLEWS)/$(SLEW_NAME)/$${corner}_$$mode \
+	    SLEWS_TABLES=$(CLOCK_SLEWS)/$(SLEW_NAME)/$${corner}_$$mode \
 	      $(ORFS) FLOW_VARIANT=clock_slews NUM_CORES=1 run RUN_SCRIPT=$(abspath scripts/clock_slews.tcl) \
 	      RUN_LOG_NAME_STEM=$(SLEW_NAME)_$${corner}_$$mode 2>&1 | grep "^clock slews" ; \
 	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \

@@ -14,7 +14,7 @@ proc esker_clock_estimate {stage estimate} {
   set ::env(CHECK_SPEF) $estimate
   set ::env(CHECK_CORNER) SS
   set ::env(CHECK_MODE) func
-  set ::env(CHECK_OUT) [file join $::env(REPORTS_DIR) clock_slews_$stage]
+  set ::env(SLEWS_TABLES) [file join $::env(REPORTS_DIR) clock_slews_$stage]
   set ::env(CHECK_LIMIT) $::env(ESKER_CLOCK_ESTIMATE_LIMIT)
   set ::clock_slews_verdict ""
   if {[catch {uplevel #0 [list source $::env(ESKER_CLOCK_SLEWS_TCL)]} message]} {

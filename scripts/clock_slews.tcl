@@ -28,7 +28,9 @@
 #                 estimate with margin
 #   CHECK_CORNER  SS, TT or FF
 #   CHECK_MODE    func or shift
-#   CHECK_OUT     folder for the pin and net tables of this corner and mode
+#   SLEWS_TABLES  folder for the pin and net tables of this corner and mode,
+#                 an absolute path; named apart from the project checks'
+#                 CHECK_OUT, which a make command line would pass down over it
 
 set limit 80.0
 if {[info exists ::env(CHECK_LIMIT)] && $::env(CHECK_LIMIT) ne ""} {
@@ -52,7 +54,7 @@ proc stop {detail} {
 }
 set ::clock_slews_in_session_flag $in_session
 
-set required {CHECK_SPEF CHECK_CORNER CHECK_MODE CHECK_OUT}
+set required {CHECK_SPEF CHECK_CORNER CHECK_MODE SLEWS_TABLES}
 if {!$in_session} {
   lappend required CHECK_ODB CHECK_SDC ADDITIONAL_LIBS
 }
@@ -60,6 +62,11 @@ foreach name $required {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
+}
+# The flow's run target starts in the flow's folder, so the tables' folder
+# must be an absolute path
+if {[file pathtype $::env(SLEWS_TABLES)] ne "absolute"} {
+  stop "SLEWS_TABLES is $::env(SLEWS_TABLES); give an absolute path"
 }
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
@@ -78,7 +85,7 @@ if {$in_session} {
   if {[catch {estimate_parasitics -$estimate} message]} {
     stop "estimate_parasitics -$estimate: $message"
   }
-  file mkdir $::env(CHECK_OUT)
+  file mkdir $::env(SLEWS_TABLES)
 } else {
   set lib_key [dict get $lib_keys $corner]
   if {![info exists ::env($lib_key)] || [llength $::env($lib_key)] == 0} {
@@ -98,7 +105,7 @@ if {$in_session} {
       stop "cannot read $file"
     }
   }
-  file mkdir $::env(CHECK_OUT)
+  file mkdir $::env(SLEWS_TABLES)
 
   # Read the libraries, the database, the mode and the parasitics
   foreach lib $libs {
@@ -309,7 +316,7 @@ set sta_scene [sta::cmd_scene]
 
 # Routed length of a net, from the router's own report; 0 where the net has
 # no wires, as on a database judged before routing
-set ::length_file [file join $::env(CHECK_OUT) wire_length.csv]
+set ::length_file [file join $::env(SLEWS_TABLES) wire_length.csv]
 proc routed_length {name} {
   set net [[ord::get_db_block] findNet $name]
   if {[$net getWire] eq "NULL"} {
@@ -340,8 +347,8 @@ proc routed_length {name} {
 }
 
 # Judge every pin
-set pin_file [open $::env(CHECK_OUT)/pins.tsv w]
-set net_file [open $::env(CHECK_OUT)/nets.tsv w]
+set pin_file [open $::env(SLEWS_TABLES)/pins.tsv w]
+set net_file [open $::env(SLEWS_TABLES)/nets.tsv w]
 puts $pin_file "class\tnet\tpin\tcell\trise_ps\tfall_ps"
 puts $net_file "class\ttree\tdepth\tnet\tdriver\tdriver_cell\tfanout\twire_um\tlayers\tload_fF\twire_fF\tworst_ps"
 set pins 0

@@ -20,15 +20,16 @@ keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "B0 repairs hold and slew under its own constraints with buffers, delay cells and resized cells alone, so the function, the clock tree, the ports and pins and the outline of A0 carry over to the SoC unchanged"
 
 # ECO size, from the frozen check's counts
-# A0 has 53,368 standard cells and 53,368 placed cells besides fill, taps and decap.
+# A0 has 53,037 standard cells and 53,037 placed cells besides fill, taps and decap
+# (with the clock trees rebuilt for 80 ps on clock nets; before, 53,368): 4% and 2% of them.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized"
-max = 2134
+max = 2121
 
 [[goal]]
 figure = "cells_moved"
-max = 1067
+max = 1060
 
 [[mode]]
 name = "func"
