@@ -384,7 +384,22 @@ macros have only a typical view.
        most four gates on one net.
      - Done in the specification ("Clock tree at the gates") and in
        ``c0/post_cts.tcl``. The tree stage moved 4 registers and spread
-       lane 0's twelve gates over four nets. ``make c0-gate-slews`` measures
-       the gate pins against 80 ps; on the first routed database it fails
-       with 11 pins over. The sign-off clocks check of the rebuilt database
-       and its gate slews are in ``runs/c0.rst``.
+       lane 0's twelve gates over four nets. The gate slew check of release
+       1.1, since replaced by ``make clock-slews`` (R28), failed on the
+       first routed database with 11 pins over. The sign-off clocks check
+       of the rebuilt database and its gate slews are in ``runs/c0.rst``.
+   * - R28
+     - The requirements set 80 ps of transition on clock nets, and the
+       constraints carry it on clock paths, but no check judged the pins
+       inside a tree: the sign-off clocks check judges sinks at TT against
+       60 ps, and its electrical check takes the data limit elsewhere. On
+       release 1.1 A0 and B0 have 68 clock pins over 80 ps at SS, up to
+       114.9 ps, and C0 92, up to 131.4 ps, at all three corners. The
+       README's targets table has no row for the requirement.
+     - high
+     - A check of every pin of every clock net at SS, TT and FF in both
+       modes must join the project checks, and the trees of all three
+       revisions must be rebuilt at the cause.
+     - ``make clock-slews`` (``scripts/clock_slews.tcl``) and the tree rules
+       of the specification ("Clock tree"); the measurement, the causes and
+       each rule's effect are in ``runs/clock_slews.rst``.

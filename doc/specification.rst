@@ -543,6 +543,59 @@ has cleared ``reg_req``. Synchronized from the pin instead, a reset of two
 ring cycles could release the core end while ``reg_req`` was still high,
 and a write would be performed twice.
 
+Clock tree
+~~~~~~~~~~
+
+Every pin of every net in the trees of ``clk`` and ``ring_clk`` meets the
+requirements' 80 ps of transition at SS, TT and FF, in both modes: the port
+nets, the upper levels, the leaf nets, the nets that feed and leave the
+clock gates, and the register and macro clock pins. ``make clock-slews``
+judges it on each revision's final database and sign-off parasitics
+(``scripts/clock_slews.tcl``). The sign-off clocks check holds the sinks to
+60 ps at TT; the pins inside a tree are held to 80 ps by the project's
+check alone.
+
+The tree stage (``flow/cts.tcl``, ``flow/post_cts.tcl``; C0's hooks call
+the same rules) builds each tree from BUFx12 buffers with sink clustering,
+and then:
+
+* The upper levels are divided down to a fanout of 4. The builder stops
+  dividing a region once it holds 15 sink clusters, and in release 1.1 the
+  nets that joined such a region to its cluster buffers ran 100 to 165 um
+  and reached 98 to 105 ps at SS. A design fanout limit is the builder's
+  other stop; the flow sets it for the tree stage alone and lifts it again
+  after the tree is built.
+* The builder keeps its branch points by their sinks
+  (``-no_obstruction_aware``). Its obstruction handling moved the points
+  for the registers by the coefficient SRAMs, which fill the west end from
+  x = 16 to 86 um, off the macros to x = 88 to 101 um, 90 um from the
+  cluster buffers they fed. The clock nets route on M5 to M7, over the
+  macros.
+* A buffer beside each clock pin takes the port net from the constraints'
+  BUFx2 driving cell, which otherwise drove 31 to 35 um to the first tree
+  cell.
+* A load more than 50 um from its driver moves to the nearest net whose
+  driver stands at the same depth below the same root and as many buffers
+  above the sinks, if that driver is within half the distance and drives
+  fewer than 10 loads. The number of buffers from root to sink stays.
+* A net that still has a load more than 80 um from its driver, or more
+  than 50 um where the placement estimate puts it over 60 ps, gets a
+  BUFx12 repeater halfway to its far loads. Where the builder's branch
+  points sit between two groups of a small tree's sinks (``ring_clk``), one
+  net spans both.
+* The first buffer below each lane and context gate stands beside the gate:
+  the builder placed lane 0's among the gate's sinks, 34 um from the ICGx1,
+  and that net reached 115 ps at SS.
+* A0's macro clock buffers are BUFx16f, fed as before from the net above
+  the nearest register's leaf: a BUFx12 drove each register file's two
+  25 fF pins at 66 ps at SS.
+
+The tree and global route stages run the clock net check on their own
+estimates against 65 ps, as a forecast, 15 ps under the limit. On release
+1.1's A0 the global route estimate was within 2 ps of the extracted slew at
+the median and within +31 / -24 ps on the nets over 40 ps, the largest
+errors on nets of 110 to 165 um, which the rules above no longer leave.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -912,12 +965,11 @@ clock pins reached 99 ps at SS on the routed database.
 The constraints set 80 ps on clock paths. The sign-off clocks check judges
 the sinks, registers and macro pins, at TT against 60 ps, and its
 electrical check takes the data limit at the pins inside a tree. The gates'
-clock pins stand where leaf buffers stand, inside the tree, and
-``make c0-gate-slews`` (``c0/gate_slews.tcl``) measures them and the gated
-nets at SS on the sign-off parasitics against the 80 ps. A0's tree, which
-B0 keeps, does not meet that figure inside the tree either: A0's released
-database has 67 leaf and root buffer inputs over 80 ps at SS, up to
-114.9 ps.
+clock pins and the gated nets stand inside the tree, and ``make
+clock-slews`` judges them with every other clock pin ("Clock tree"). C0's
+tree is built by A0's rules, so the nets that feed the gates are the
+shorter upper nets of the rebuilt tree; in release 1.1, on the longer
+ones, 9 gate clock pins were over 80 ps at SS, up to 103.9 ps.
 
 A register that the tree builder leaves more than 50 um from its leaf
 buffer is moved to the nearest leaf buffer at the same level of the same

@@ -274,11 +274,19 @@ which the ports do not show, and holds the level map writes only to
 their order, lane, count and earliest edge, since a stall with no beat
 offered is not visible at the ports either.
 
-The gates' clock pins stand inside the clock tree, where the sign-off
-clocks check, which judges sinks, does not look. ``make -f Makefile -f
-c0.mk c0-gate-slews`` (``c0/gate_slews.tcl``) times the 36 gate clock pins
-and the 36 gated nets of the final database at SS on the sign-off
-parasitics and fails on any over the constraints' 80 ps on clock paths, on
-a count of gates other than 36, or on an input it cannot read. On C0's
-first routed database it failed with 11 gate clock pins over, up to
-102.7 ps; its result on the release database is in ``runs/c0.rst``.
+The pins inside a clock tree stand where the sign-off clocks check, which
+judges sinks at TT, does not look, and its electrical check holds them to
+the data limit. ``make clock-slews`` (``scripts/clock_slews.tcl``, summed
+up by ``scripts/clock_slews.py``) judges every pin of every net in the
+trees of ``clk`` and ``ring_clk`` of A0, B0 and C0, at SS, TT and FF in
+both modes, on the final database and the sign-off parasitics, against the
+80 ps of the requirements, and replaces C0's gate slew check. It walks the
+trees in the database from the ports through buffers, inverters and clock
+gates, and fails on a pin over the limit, on a timer clock network or a
+net's pin count that differs from the walk, on a register or macro clock
+pin off the trees, on a pin without a slew, on an unannotated clock net and
+on a missing or unread input; the summary fails on a missing or empty
+table. It failed on the databases of release 1.1 (114.9 ps on A0 and B0,
+131.4 ps on C0), its bad input, and on a missing parasitics file; the
+lines are in ``runs/clock_slews.rst``. It is part of the project checks of
+``make signoff`` and ``make signoff-c0``.

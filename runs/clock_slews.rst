@@ -181,3 +181,133 @@ Causes, by class:
 * **Gate feeds** (C0). C0 hangs its macro gates on the nets above the
   leaves, which are those same long upper nets; a gate adds its branch and
   its 0.6 fF to a net of 14 loads over 147 um.
+
+Release 2.0: the tree rules
+---------------------------
+
+Each idea was judged at the tree stage, from A0's placed database of
+release 1.1, on the placement estimate at the slow corner against 65 ps
+(15 ps under the limit), and the last three at global route as well. The
+tree stage's mean clock arrival at SS, its hold and setup repair cells and
+its setup slack come from the stage's own report (``flow/clock_report.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 16 20 9 8 8
+
+   * - Tree rule
+     - Clock nets
+     - Pins over 65 ps (estimate)
+     - Worst pin, estimate
+     - Mean arrival, SS
+     - Repair cells
+     - Setup, SS
+   * - Release 1.1 (A0's tree stage database, checked alone)
+     - 680
+     - 174
+     - 130.9 ps, upper
+     - 484.4 ps
+     - 1,388
+     - +1.5 ps
+   * - Gated roots beside their gates
+     - 680
+     - 172
+     - 130.9 ps, upper
+     - 469.8 ps
+     - 1,417
+     - +6.5 ps
+   * - and upper levels to a fanout of 8
+     - 737
+     - 83
+     - 117.4 ps, upper
+     - 463.9 ps
+     - 1,296
+     - +4.4 ps
+   * - and to a fanout of 6
+     - 835
+     - 63
+     - 117.4 ps, upper
+     - 482.6 ps
+     - 1,333
+     - +1.3 ps
+   * - Gated roots, branch points by their sinks, no fanout bound
+     - 670
+     - 71
+     - 105.2 ps, upper
+     - 442.0 ps
+     - 1,076
+     - +2.1 ps
+   * - Gated roots, branch points by their sinks, fanout 8
+     - 743
+     - 24 (16 macro buffers)
+     - 76.5 ps, ``ring_clk`` upper
+     - 443.0 ps
+     - 1,126
+     - +1.7 ps
+   * - and far loads to nearer nets, BUFx16f macro buffers
+     - 743
+     - 6; at global route 2
+     - 76.5 ps; at global route 85.0 ps, ``ring_clk``
+     - 442.6 ps
+     - 1,045
+     - +4.1 ps
+   * - the same at fanout 6
+     - 807
+     - 6
+     - 76.5 ps, ``ring_clk``
+     - 441.1 ps
+     - 1,018
+     - +4.6 ps
+   * - the same at fanout 4
+     - 884
+     - 0; at global route 1
+     - 59.5 ps; at global route 80.7 ps, ``ring_clk``
+     - 446.1 ps
+     - 1,018
+     - +0.4 ps
+   * - and port roots, repeaters past 80 um (the rule adopted)
+     - 888
+     - 0; at global route 0
+     - 59.5 ps; at global route 59.9 ps
+     - 451.2 ps
+     - 1,020
+     - +3.5 ps
+
+What each step showed:
+
+* The fanout bound alone left the worst nets in place: the branch points for
+  the registers west of the coefficient SRAMs still stood at x = 100 um, now
+  driving 4 or 5 cluster buffers at x = 13 um over 90 um.
+* Keeping the branch points by their sinks removed that, and took the mean
+  clock arrival 40 ps earlier, since the trunks no longer detour round the
+  macros.
+* What then remained were the small trees of ``ring_clk`` and ``ctx_clk``,
+  whose sinks lie in two groups: the builder's branch points sat between
+  the groups, and one net reached a cluster 91 to 110 um away. Moving a far
+  load to a nearer net of the same level served ``ctx_clk``; for
+  ``ring_clk`` no such net stood near, and the placement estimate put the
+  91 um net at 58 ps where global route put it at 81 ps. Those nets now
+  get a repeater whatever their estimate.
+* The port nets, driven by the constraints' BUFx2 driving cell over 35 um,
+  were estimated at 58 ps; the buffer at the pin takes that wire.
+
+A first build with a faulty rule
+--------------------------------
+
+The first A0 build with these rules (commit ``948cf32``) routed with 0
+violations in 21.9 minutes, and on its routed database, with the sign-off
+parasitics, no clock pin was over 80 ps (worst 58.2 ps at SS, 50.9 ps at
+TT, 48.3 ps at FF). But its sign-off run failed the equivalence check,
+with 3,044 of 7,253 registers whose next state differed from the
+synthesised netlist, and gate-level simulation stalled. The far-load rule
+had grouped every buffer and inverter by the net above its chain, so
+repair buffers and logic inverters of the data paths fell in, and 7 of its
+38 moves took a data load from one cell to another, some from a buffer to
+an inverter of the same net. The rule now takes only non-inverting buffers
+that drive clock nets and climbs only through them (commit ``6d07ce7``);
+on A0 it then moves 31 loads, 30 cluster buffer inputs and one register
+clock pin, and on C0 the same 27 cluster buffer inputs as before, none of
+them a data load. A0 and C0 were built again from the
+tree stage. The check of the clock nets does not see such a fault; the
+sign-off equivalence and gate-level checks do.
+
