@@ -311,3 +311,138 @@ them a data load. A0 and C0 were built again from the
 tree stage. The check of the clock nets does not see such a fault; the
 sign-off equivalence and gate-level checks do.
 
+A0 and C0 with the new trees
+----------------------------
+
+Both built in this checkout from release 1.1's placed databases (placement
+is unchanged, and repeats byte for byte at its six threads), at ten
+threads from the tree stage on, at commit ``6d07ce7``; the timing ECO,
+sign-off under ``--record`` and the project checks at ``fd13a14``. A0's
+final DEF is ``a4295df2...``, C0's ``b703f9d6...``. C0's tree stage, global
+route and routed database gave the same figures as its first build, whose
+rule had moved no data load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Stage
+     - A0
+     - C0
+   * - Tree stage
+     - 2.6 min; 2 port roots, 31 far loads moved, 2 ``ring_clk`` nets
+       repeated, 1 gated root moved; repair added 1,020 cells (release
+       1.1: 1,388); worst clock pin on the estimate 59.5 ps
+     - 3.2 min; 2 port roots, 27 far loads moved, 3 nets repeated, 2
+       registers moved by C0's own rule; repair added 2,213 cells; worst
+       clock pin on the estimate 49.4 ps
+   * - Global route
+     - 5.0 min, 0 overflow; setup +25.0 ps, hold +22.5 ps at SS on the
+       estimate; worst clock pin on the estimate 58.3 ps
+     - 5.4 min, 0 overflow; setup +25.4 ps, hold +28.1 ps; worst clock
+       pin on the estimate 49.0 ps
+   * - Detailed route, ten threads
+     - 21.6 min (release 1.1: 40.7), markers 17,598, 2,130, 1,426, 39, 5,
+       4, 4, 0
+     - 22.8 min (release 1.1: 39.6), markers 17,736, 2,426, 1,734, 49, 5,
+       5, 1, 1, 0
+   * - Sign-off slack on the routed database
+     - setup -32.8 ps (lane 1's gate enable, launched on the context
+       port's gated tree at 518 ps and captured at the gate at 300 ps),
+       hold -9.9 ps
+     - setup +6.4 ps, hold -1.1 ps
+   * - Timing ECO
+     - 29 cells added, 8 resized, 92 nets routed again
+     - 32 cells added, 3 resized, 70 nets routed again
+   * - Sign-off, ``--record``
+     - SIGNOFF PASS; project checks pass
+     - SIGNOFF PASS (30 checks, record not applicable under
+       ``--record``); project checks pass
+
+Against release 1.1 (sign-off figures; clock cells are the tree's
+buffers, inverters and gates counted by the clock net check, besides the
+tree builder's dummy loads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Figure
+     - A0, 1.1
+     - A0, rebuilt
+     - C0, 1.1
+     - C0, rebuilt
+   * - Worst clock pin, SS / TT / FF
+     - 114.9 / 94.7 / 95.0 ps
+     - 60.8 / 53.4 / 50.4 ps
+     - 131.4 / 128.2 / 131.6 ps
+     - 48.2 / 41.8 / 39.4 ps
+   * - Setup, func, SS / TT / FF
+     - +12.3 / +197.5 / +287.1 ps
+     - +0.4 / +184.4 / +275.6 ps
+     - +3.1 / +211.4 / +286.6 ps
+     - +13.5 / +206.9 / +289.0 ps
+   * - Hold, SS / TT / FF
+     - +14.0 / +9.8 / +3.8 ps
+     - +14.7 / +8.9 / +2.0 ps
+     - +12.9 / +8.4 / +1.6 ps
+     - +22.7 / +13.5 / +4.3 ps
+   * - Mean ``clk`` arrival at the registers, SS / TT / FF
+     - 476.2 / 350.6 / 280.8 ps
+     - 439.4 / 327.8 / 264.9 ps
+     - 473.2 / 352.2 / 284.4 ps
+     - 474.8 / 353.1 / 283.9 ps
+   * - Mean ``ring_clk`` arrival, SS
+     - 266.1 ps
+     - 264.6 ps
+     - 295.7 ps
+     - 301.4 ps
+   * - Clock skew (sign-off ``clock_skew_ns``)
+     - 85.4 ps
+     - 69.7 ps
+     - 82.6 ps
+     - 81.2 ps
+   * - Port registers from the mean, ``clk``, SS (at most 55.5)
+     - 38.0 ps
+     - 53.2 ps
+     - 31.3 ps
+     - 15.6 ps
+   * - Clock slew at the sinks, TT (at most 60)
+     - 49.5 ps
+     - 44.0 ps
+     - 45.6 ps
+     - 31.3 ps
+   * - Clock power on the workload, TT
+     - 6.82 mW
+     - 7.57 mW
+     - 6.44 mW
+     - 7.91 mW
+   * - Total power on the workload, TT
+     - 151.71 mW
+     - 152.45 mW
+     - 76.24 mW
+     - 77.69 mW (at most 110)
+   * - Clock nets; buffers and inverters; gates
+     - 680; 675; 3
+     - 888; 883; 3
+     - 727; 686; 39
+     - 1,025; 984; 39
+   * - Placed cells
+     - 53,368
+     - 53,037
+     - 56,733
+     - 56,528
+   * - Static IR drop, VDD
+     - 1.85%
+     - 1.89%
+     - 1.05%
+     - 1.13%
+
+The trees hold more buffers and draw 0.75 mW (A0) and 1.48 mW (C0) more
+clock power, and A0's clock arrives 37 ps earlier at SS, since its trunks
+no longer detour round the macros. A0's setup slack at SS fell to +0.4 ps
+and its port registers to 53.2 ps of 55.5: the context port's gated tree
+comes out four levels deep under the fanout bound, and its registers are
+clocked 53 ps after the mean (``u_ctx.state[1]`` at 492.7 ps against
+439.4 ps), which also makes lane 1's gate enable, launched there, the
+worst setup path before the ECO. Both pass, thinly.
