@@ -233,6 +233,46 @@ A dash marks a figure that the run did not reach.
      - 0
      - 0 (router), DRC check passes
      - the same final DEF as the build before it
+   * - ``clock_slews``, release 1.1's databases
+     - ``make clock-slews-set`` on A0, B0 and C0 as released: fails, 68, 68 and 92 clock pins over 80 ps at SS, worst 114.9, 114.8 and 131.4 ps
+     - as released
+     - -
+     - -
+     - -
+     - -
+     - as released
+   * - tree rule trials, A0's tree stage (``x_*`` variants)
+     - clock tree, three also global route; worst clock pin on the estimate 130.9 down to 59.5 ps (``clock_slews.rst``)
+     - +0.4 to +6.5 (estimate)
+     - 0
+     - -
+     - 0
+     - -
+     - -
+   * - ``base``, A0 with the rebuilt trees, first build at ``948cf32``
+     - GDS; sign-off fails equivalence (3,044 registers) and gate-level simulation: the far-load rule moved data loads; withdrawn
+     - -13.1
+     - -
+     - -2.3
+     - 0
+     - 0 (router)
+     - -
+   * - ``base`` and ``eco``, A0 with the rebuilt trees at ``6d07ce7``, then ``--record`` at ``fd13a14``
+     - GDS, timing ECO, SIGNOFF PASS, project checks pass with ``make clock-slews`` (clock pins within 60.8 / 53.4 / 50.4 ps at SS / TT / FF)
+     - +0.4
+     - 0
+     - +2.0
+     - 0
+     - 0 (router), DRC check passes
+     - 7,195.2 um2 of cells and 7,303.3 um2 of macros in 27,077 um2 (54.3%)
+   * - ``c0`` and ``c0_eco``, C0 with the rebuilt trees at ``6d07ce7``, then ``--record`` at ``fd13a14``
+     - GDS, timing ECO, SIGNOFF PASS (30 checks), project checks pass with ``make clock-slews`` (clock pins within 48.2 / 41.8 / 39.4 ps at SS / TT / FF), 77.7 mW
+     - +13.5
+     - 0
+     - +4.3 (10 ps uncertainty)
+     - 0
+     - 0 (router), DRC check passes
+     - 7,570.3 um2 of cells in A0's core (55.6%)
 
 Records
 -------
@@ -261,3 +301,7 @@ Records
   build signed off under the release bars, with the macro clock gates in
   the clock tree, its power against A0's by group and its gates' clock
   transitions.
+* ``clock_slews.rst``: the check of every clock net against 80 ps, its
+  result on release 1.1's databases and the causes by class, the tree rules
+  tried and adopted, and A0, B0 and C0 with the rebuilt trees against
+  release 1.1.
