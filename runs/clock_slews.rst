@@ -446,3 +446,49 @@ comes out four levels deep under the fanout bound, and its registers are
 clocked 53 ps after the mean (``u_ctx.state[1]`` at 492.7 ps against
 439.4 ps), which also makes lane 1's gate enable, launched there, the
 worst setup path before the ECO. Both pass, thinly.
+
+B0 on the rebuilt A0
+--------------------
+
+``make b0``'s steps on the rebuilt A0's final database, under B0's
+constraints and with the bars of ``signoff/esker_ec_b0.toml`` set from the
+rebuilt A0's 53,037 cells (at most 2,121 added or resized, 1,060 moved):
+
+* **Baseline** (A0 under B0's constraints): setup +0.4 ps, hold -3.0 ps at
+  FF, and the electrical check fails on the 140 ps data limit; the
+  violation classes call for 175 resized and 5 added cells.
+* **First round**: 295 cells added, 162 resized, 0 moved, 941 nets routed
+  again, 883 clock cells held; its extracted slack setup +1.7 ps, hold
+  +0.8 ps.
+* **Second round**, on those parasitics: 23 added, 4 resized, 52 nets
+  routed again; the script's own timing gave setup +10.6 ps and hold
+  +4.1 ps.
+* **Sign-off slack on the second round's database**: setup +10.8 /
+  +182.4 / +273.7 ps and hold +14.6 / +8.1 ps at SS / TT, but -0.012 ps at
+  FF at one endpoint, ``g_lane[1].u_cdf.fwd_record[137]`` into bank 6's
+  ``wdata_in[9]`` (a macro input with 50 ps of library hold).
+* **Clock nets** on that database (``make clock-slews-set`` with the slack
+  run's parasitics, both modes): 888 nets, none over 80 ps; worst 60.2 ps
+  at SS, 52.9 ps at TT, 49.9 ps at FF. B0 touched no clock cell.
+* **A third round** on the second round's extracted parasitics (tried as
+  a ``b0_3`` variant) added one cell and left the path as it was: its
+  sign-off failed the same endpoint by the same 0.012 ps, and passed the
+  lock, placement, size, structure, design, grid, crossings, frozen,
+  parasitics, electrical, corners, LVS, equivalence, routing, clocks,
+  constrained, SDC, exceptions, coverage, macros and bench checks before
+  it was stopped. The B0 script's timing puts every endpoint at or above
+  +4.0 ps of hold after its repair, so it does not see the miss; why its
+  timing and sign-off's differ at this macro input is not yet found. The
+  third round was taken out of the flow again.
+
+B0 is therefore not signed off on the rebuilt A0, and ``runs/signoff.csv``
+keeps release 1.1's B0 rows.
+
+Views of the rebuilt A0 and C0
+------------------------------
+
+``make view-set`` and ``make readback-set`` for A0 and C0 on the databases
+above, with the parasitics of their ``--record`` sign-off runs: both read
+back on every row (``views_readback: 12 passed``, ``22 passed``, ``10
+passed`` a corner; ``readback a0: PASS``, ``readback c0: PASS``). These
+are working views; the release views come from the release runs.
