@@ -478,8 +478,12 @@ rebuilt A0's 53,037 cells (at most 2,121 added or resized, 1,060 moved):
   constrained, SDC, exceptions, coverage, macros and bench checks before
   it was stopped. The B0 script's timing puts every endpoint at or above
   +4.0 ps of hold after its repair, so it does not see the miss; why its
-  timing and sign-off's differ at this macro input is not yet found. The
-  third round was taken out of the flow again.
+  timing and sign-off's differ at this macro input is not yet found. OpenSTA
+  on the second round's database and extracted parasitics times the
+  endpoint at -0.0122 ps at FF both with the slow and fast corners loaded
+  together, as the script loads them, and with the fast corner alone, so
+  loading two corners is not the cause. The third round was taken out of
+  the flow again.
 
 B0 is therefore not signed off on the rebuilt A0, and ``runs/signoff.csv``
 keeps release 1.1's B0 rows.

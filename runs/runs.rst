@@ -273,6 +273,22 @@ A dash marks a figure that the run did not reach.
      - 0
      - 0 (router), DRC check passes
      - 7,570.3 um2 of cells in A0's core (55.6%)
+   * - ``b0`` and ``b0_2``, B0's two rounds on the rebuilt A0 at ``fd13a14``
+     - GDS; sign-off slack fails hold at FF by 0.012 ps at one bank input; clock pins within 60.2 / 52.9 / 49.9 ps
+     - +10.8
+     - 0
+     - -0.012 (10 ps uncertainty), 1 endpoint
+     - -
+     - 0 (router)
+     - 318 cells added and 166 resized against A0's 53,037
+   * - ``b0_3``, a third B0 round on the second's parasitics
+     - GDS; sign-off fails the same endpoint by the same 0.012 ps, passes the 21 checks it reached; taken out of the flow
+     - +10.8
+     - 0
+     - -0.012 (10 ps uncertainty)
+     - -
+     - 0 (router)
+     - one cell more than ``b0_2``
 
 Records
 -------
