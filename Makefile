@@ -245,15 +245,22 @@ b0-classes:
 	python3 scripts/b0_classes.py $(B0_CLASSES_OUT)/SS.tsv $(B0_CLASSES_OUT)/TT.tsv $(B0_CLASSES_OUT)/FF.tsv \
 		> $(B0_CLASSES_OUT)/classes.txt; status=$$?; grep -v "^slew " $(B0_CLASSES_OUT)/classes.txt; exit $$status
 
-# B0 ECO on the signed-off A0 database, in two rounds
+# B0 ECO on the signed-off A0 database, in three rounds
 # The first round repairs on the baseline's parasitics, in the b0 flow
 # variant. Its rerouted nets are timed there on global-route estimates, and
 # some came out far slower once extracted, so the sign-off command's slack
 # check extracts the first round's result and the same script repairs it
-# again on those parasitics, in the b0_2 variant that sign-off reads.
+# again on those parasitics, in the b0_2 variant. The second round's
+# rerouting can move a neighbour's timing in turn: on the rebuilt trees one
+# bank input came out 0.012 ps short of hold at FF, and repair_timing, which
+# times on its own estimate, saw nothing to do. A third round on the
+# second's extracted parasitics puts a hold cell before each load pin that
+# is short on them (B0_MEND_HOLD), in the b0_3 variant that sign-off reads.
 B0_FIRST := $(FLOW_WORK)/results/asap7/esker_ec/b0
-B0_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/b0_2
+B0_SECOND := $(FLOW_WORK)/results/asap7/esker_ec/b0_2
+B0_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/b0_3
 B0_FIRST_OUT := $(BUILD)/signoff/b0_first
+B0_SECOND_OUT := $(BUILD)/signoff/b0_second
 b0: b0-baseline
 	$(MAKE) --no-print-directory b0-round B0_VARIANT=b0 B0_START=$(FINAL_ODB) \
 	  B0_PARASITICS=$(abspath $(B0_BASELINE_OUT))/parasitics
@@ -262,6 +269,11 @@ b0: b0-baseline
 	test -s $(B0_FIRST_OUT)/parasitics/SS.spef && test -s $(B0_FIRST_OUT)/parasitics/FF.spef
 	$(MAKE) --no-print-directory b0-round B0_VARIANT=b0_2 B0_START=$(B0_FIRST)/6_final.odb \
 	  B0_PARASITICS=$(abspath $(B0_FIRST_OUT))/parasitics B0_ESTIMATE=placement
+	signoff run $(B0_CONFIG) --only slack -D results=$(B0_SECOND) -j $(SIGNOFF_CORES) \
+		--out $(B0_SECOND_OUT) > $(BUILD)/b0_second.log 2>&1; tail -3 $(BUILD)/b0_second.log
+	test -s $(B0_SECOND_OUT)/parasitics/SS.spef && test -s $(B0_SECOND_OUT)/parasitics/FF.spef
+	$(MAKE) --no-print-directory b0-round B0_VARIANT=b0_3 B0_START=$(B0_SECOND)/6_final.odb \
+	  B0_PARASITICS=$(abspath $(B0_SECOND_OUT))/parasitics B0_ESTIMATE=placement B0_MEND_HOLD=1
 
 # One round of the B0 ECO
 # B0_VARIANT, B0_START and B0_PARASITICS name the round.
@@ -272,7 +284,7 @@ b0-round:
 	cp $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(FLOW_WORK)/results/asap7/esker_ec/$(B0_VARIANT)/
 	B0_START_ODB=$(B0_START) B0_SDC=$(abspath $(B0_SDC_DIR))/esker_ec_func.sdc \
 	B0_SPEF_SLOW=$(B0_PARASITICS)/SS.spef B0_SPEF_FAST=$(B0_PARASITICS)/FF.spef \
-	B0_ESTIMATE=$(or $(B0_ESTIMATE),global_routing) \
+	B0_ESTIMATE=$(or $(B0_ESTIMATE),global_routing) B0_MEND_HOLD=$(or $(B0_MEND_HOLD),0) \
 		$(ORFS) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) run \
 		RUN_SCRIPT=$(abspath eco/b0.tcl) RUN_LOG_NAME_STEM=6_b0
 	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
@@ -358,7 +370,7 @@ VIEWS := $(abspath $(BUILD)/views)
 views:
 	$(MAKE) --no-print-directory view-set VIEW_NAME=a0 VIEW_VARIANT=eco \
 	  VIEW_SDC_DIR=$(abspath constraints) VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT))
-	$(MAKE) --no-print-directory view-set VIEW_NAME=b0 VIEW_VARIANT=b0_2 \
+	$(MAKE) --no-print-directory view-set VIEW_NAME=b0 VIEW_VARIANT=b0_3 \
 	  VIEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) VIEW_SIGNOFF=$(abspath $(B0_SIGNOFF_OUT))
 	$(MAKE) --no-print-directory view-set VIEW_NAME=c0 VIEW_VARIANT=c0_eco \
 	  VIEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) VIEW_SIGNOFF=$(abspath $(C0_SIGNOFF_OUT))
@@ -397,7 +409,7 @@ views-readback:
 	status=0; \
 	$(MAKE) --no-print-directory readback-set VIEW_NAME=a0 VIEW_VARIANT=eco \
 	  VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT)) || status=1; \
-	$(MAKE) --no-print-directory readback-set VIEW_NAME=b0 VIEW_VARIANT=b0_2 \
+	$(MAKE) --no-print-directory readback-set VIEW_NAME=b0 VIEW_VARIANT=b0_3 \
 	  VIEW_SIGNOFF=$(abspath $(B0_SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory readback-set VIEW_NAME=c0 VIEW_VARIANT=c0_eco \
 	  VIEW_SIGNOFF=$(abspath $(C0_SIGNOFF_OUT)) || status=1; \

@@ -255,7 +255,32 @@ report_state "after slew repair"
 # Hold buffers are the flow's own, HB4xp67 and its kin at regular threshold.
 # repair_timing adds none where setup would go below its margin.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+# Mend the hold endpoints that are short on the sign-off parasitics
+# repair_timing times the nets on the estimate it was last given, not on
+# the parasitics read over it: on the rebuilt trees it found a CDF bank
+# input 0.012 ps short of hold at FF, inserted nothing and reported every
+# endpoint above +4 ps. While the timer still holds the sign-off
+# parasitics, a hold cell goes before each load pin that is short, and the
+# setup repair below sees what it costs. Only the last round mends
+# (B0_MEND_HOLD=1), on the second round's extracted parasitics.
+set mended 0
+set short_ends {}
+if {[info exists ::env(B0_MEND_HOLD)] && $::env(B0_MEND_HOLD) == 1} {
+  set short_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+}
+foreach end $short_ends {
+  set pin [$end pin]
+  set pin_name [get_full_name $pin]
+  set net [get_nets -of_objects $pin]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net $net -load_pins [list $pin] \
+    -buffer_name b0_hold_mend_$mended -net_name b0_hold_mend_net_$mended
+  puts [format "B0: hold cell b0_hold_mend_%d before %s, %.3f ps short" $mended $pin_name \
+    [expr {-[sta::time_sta_ui [$end slack]]}]]
+  incr mended
+}
+puts "B0: $mended hold endpoints mended by hand"
 repair_timing -hold -hold_margin 4 -setup_margin 10
+
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 report_state "after timing repair, changed nets on global-route estimates"
 

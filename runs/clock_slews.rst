@@ -482,11 +482,27 @@ rebuilt A0's 53,037 cells (at most 2,121 added or resized, 1,060 moved):
   on the second round's database and extracted parasitics times the
   endpoint at -0.0122 ps at FF both with the slow and fast corners loaded
   together, as the script loads them, and with the fast corner alone, so
-  loading two corners is not the cause. The third round was taken out of
+  loading two corners is not the cause. That third round was taken out of
   the flow again.
 
-B0 is therefore not signed off on the rebuilt A0, and ``runs/signoff.csv``
-keeps release 1.1's B0 rows.
+* **The cause, and a third round that mends it.** In the third round's
+  log the B0 script's report, on the extracted parasitics, showed the
+  endpoint at -0.0 ps; ``repair_timing -hold`` then found the one
+  violation, inserted nothing and ended with every endpoint above +4.0 ps.
+  The repair times nets on the estimate it was last given (the script
+  estimates before reading the extracted parasitics over it), so it does
+  not see a miss that only the extracted wires make. The third round
+  (``b0_3``, ``B0_MEND_HOLD=1``) therefore puts a hold cell (HB1xp67)
+  before each load pin that is short on the extracted parasitics, before
+  the repair: it mended this one pin and added 2 cells in all. The
+  sign-off slack check of its database: hold +3.96 ps at FF, setup
+  +10.8 ps at SS (passes). The first two rounds keep their repair as
+  it was, so that they build as before; the same weakness lies in them and
+  is covered only by the round after each.
+
+B0's full sign-off run on the third round's database, its ``--record`` and
+its project checks are not yet made, so ``runs/signoff.csv`` keeps release
+1.1's B0 rows.
 
 Views of the rebuilt A0 and C0
 ------------------------------

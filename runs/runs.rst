@@ -282,13 +282,21 @@ A dash marks a figure that the run did not reach.
      - 0 (router)
      - 318 cells added and 166 resized against A0's 53,037
    * - ``b0_3``, a third B0 round on the second's parasitics
-     - GDS; sign-off fails the same endpoint by the same 0.012 ps, passes the 21 checks it reached; taken out of the flow
+     - GDS; sign-off fails the same endpoint by the same 0.012 ps, passes the 21 checks it reached; taken out of the flow, before the hold mend
      - +10.8
      - 0
      - -0.012 (10 ps uncertainty)
      - -
      - 0 (router)
      - one cell more than ``b0_2``
+   * - ``b0_3``, B0's third round with the hold mend (``B0_MEND_HOLD=1``)
+     - GDS; sign-off slack check passes; full sign-off not run
+     - +10.8
+     - 0
+     - +3.96 (10 ps uncertainty)
+     - -
+     - 0 (router)
+     - 2 cells more than ``b0_2``
 
 Records
 -------

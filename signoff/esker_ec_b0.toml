@@ -5,7 +5,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/asap7/esker_ec/b0_2"
+results = "build/flow/results/asap7/esker_ec/b0_3"
 a0 = "build/flow/results/asap7/esker_ec/eco"
 
 [files]
