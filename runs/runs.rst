@@ -289,14 +289,14 @@ A dash marks a figure that the run did not reach.
      - -
      - 0 (router)
      - one cell more than ``b0_2``
-   * - ``b0_3``, B0's third round with the hold mend (``B0_MEND_HOLD=1``)
-     - GDS; sign-off slack check passes; full sign-off not run
+   * - ``b0_3``, B0's third round with the hold mend (``B0_MEND_HOLD=1``), then ``--record`` at ``9b26073``
+     - GDS, SIGNOFF PASS (29 checks), project checks pass with ``make clock-slews`` (clock pins within 60.2 / 52.9 / 49.9 ps at SS / TT / FF), 152.5 mW
      - +10.8
      - 0
      - +3.96 (10 ps uncertainty)
-     - -
-     - 0 (router)
-     - 2 cells more than ``b0_2``
+     - 0
+     - 0 (router), DRC check passes
+     - 485 cells changed against A0's 53,037 (bar 2,121); 2 cells more than ``b0_2``
 
 Records
 -------
