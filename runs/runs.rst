@@ -297,6 +297,22 @@ A dash marks a figure that the run did not reach.
      - 0
      - 0 (router), DRC check passes
      - 485 cells changed against A0's 53,037 (bar 2,121); 2 cells more than ``b0_2``
+   * - ``release_2_0``, ``make signoff`` in a clean clone of ``5b0344e``, A0 and B0
+     - SIGNOFF PASS under ``--release`` for both (30 checks each), project checks pass, ``make signoff: A0 and B0 PASS`` in 2 h 40 min; final DEFs equal the ``--record`` builds'
+     - +0.4 (A0), +10.8 (B0)
+     - 0
+     - +2.0 (A0), +4.0 (B0)
+     - 0
+     - 0 (router), DRC check passes
+     - clock nets within 60.8 (A0) and 60.2 ps (B0) at SS
+   * - ``release_2_0``, ``make signoff-c0`` in a clean clone of ``5b0344e``
+     - SIGNOFF PASS under ``--release`` (31 checks), project checks pass, ``make signoff-c0-run: PASS`` in 1 h 54 min; final DEF equals the ``--record`` build's
+     - +13.5
+     - 0
+     - +4.3 (10 ps uncertainty)
+     - 0
+     - 0 (router), DRC check passes
+     - clock nets within 48.2 ps at SS, 77.7 mW
 
 Records
 -------
@@ -329,3 +345,6 @@ Records
   result on release 1.1's databases and the causes by class, the tree rules
   tried and adopted, and A0, B0 and C0 with the rebuilt trees against
   release 1.1.
+* ``release_2_0.rst``: the clean ``make signoff`` and ``make signoff-c0``
+  runs of release 2.0 under the release bars, with the figures of all
+  three revisions.
