@@ -4,8 +4,8 @@ Esker-EC integration
 Esker-EC (``esker_ec``) is the AV1 coefficient entropy encoder of an encode
 pipe. It range-codes quantized transform blocks into two independent AV1
 tiles, one on each lane, at one symbol per lane per cycle on a 900 MHz core
-clock. It is a flat ASAP7 hard block of 53,368 placed standard cells and 20
-SRAM macros in a strip of 334.206 x 86.4 um (the third_pass run).
+clock. It is a flat ASAP7 hard block of 53,037 placed standard cells and 20
+SRAM macros in a strip of 334.206 x 86.4 um (release 2.0).
 Coefficients from the quantizer enter at the west edge, coded bytes and the
 context port leave at the east edge, and a register ring on a second clock
 passes through from west to east. The block is signed off at A0, and B0 is
@@ -118,7 +118,9 @@ Interface, check               A0 SS  A0 TT  A0 FF  B0 SS  B0 TT  B0 FF
 ``scan_out`` out, hold         -      0.4    0.3    -      0.4    0.3
 =============================  =====  =====  =====  =====  =====  =====
 
-Both revisions pass every row, and no port is more than 0.8 ps
+Release 2.0's views of A0, B0 and C0 pass every row, and no port is more
+than 1.0 ps optimistic (``runs/views.rst``, "Release 2.0"); the table
+above is release 1.1's. In release 1.1, no port was more than 0.8 ps
 optimistic. The largest part of that is your clock driving cell's delay
 into the view's clock pin: the model gives the pin one capacitance
 (4.93 fF at ``clk`` at SS), while the block's earliest and latest timing
@@ -168,9 +170,10 @@ Clocks
 Both clocks enter at the west edge. ``clk`` (1111 ps) runs on a buffered
 spine to the middle of the strip, where a balanced tree starts, and the
 port registers sit on ungated leaves. ``ring_clk`` (10,000 ps) is
-asynchronous to ``clk``. In the SS view the ``clk`` pin presents 4.93 fF
-and ``ring_clk`` 4.79 fF. The mean arrival and the port-register spread
-(in ps) come from the clocks check of the third_pass sign-off run. The
+asynchronous to ``clk``. In the SS view the ``clk`` pin presents 1.43 fF
+and ``ring_clk`` 1.44 fF, the input of the buffer at each pin. The mean
+arrival and the port-register spread (in ps) come from the clocks check of
+A0's release 2.0 sign-off run. The
 clock-tree path comes from the A0 Liberty views that ``make views`` wrote
 from the same database, without the input driver.
 
@@ -178,26 +181,26 @@ from the same database, without the input driver.
 Clock         Corner  Mean arrival at  Liberty clock-tree    Worst port register
                       the registers    path, rise, min, max  from the mean
 ============  ======  ===============  ====================  ===================
-``clk``       SS      476.2            405.3, 508.0          38.0
-``clk``       TT      350.6            303.9, 373.6          24.1
-``clk``       FF      280.8            246.8, 307.2          17.4
-``ring_clk``  SS      266.1            235.0, 270.0          24.3
-``ring_clk``  TT      198.2            177.3, 209.4          23.2
-``ring_clk``  FF      160.7            144.8, 174.4          21.6
+``clk``       SS      439.4            407.2, 490.1          53.2
+``clk``       TT      327.8            303.1, 365.9          39.5
+``clk``       FF      264.9            244.5, 298.2          32.4
+``ring_clk``  SS      264.6            242.1, 315.1          56.4
+``ring_clk``  TT      199.9            184.1, 240.1          43.9
+``ring_clk``  FF      163.1            151.3, 197.2          36.5
 ============  ======  ===============  ====================  ===================
 
 Each port budget counts from the mean clock arrival at the port registers,
 not from the clock pin, and the SDC in the views states this with
 ``-reference_pin`` on a register near the mean. Balance the ``clk`` pin as
 a sink whose insertion delay is the mean arrival, that is, deliver the
-clock to the pin about 476 ps (at SS) ahead of the clock at your registers
+clock to the pin about 439 ps (at SS) ahead of the clock at your registers
 beside it. Do the same for ``ring_clk``, whose 10 ns period leaves wide
 margin. The insertion delay changes with the corner, so check the balance
 at FF with the FF view as well.
 
 The setup and hold arcs of the Liberty views are measured from the clock at
 the pin, so they contain the insertion delay. In the SS view, for example,
-a rising ``coef_valid`` needs 295.9 ps of hold after the clock edge at the
+a rising ``coef_valid`` needs 335.4 ps of hold after the clock edge at the
 pin, its margin included. Without the early clock, that hold would have to be met by delay on
 your side.
 

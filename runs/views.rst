@@ -193,3 +193,28 @@ script that loads both corners and writes the fast one. With the early
 library missing, the check stops::
 
    views_readback: FAIL cannot read /nonexistent/early.lib
+
+Release 2.0
+-----------
+
+``make view-set`` and ``make readback-set`` for each revision on the
+databases and sign-off parasitics of the release 2.0 runs at ``5b0344e``
+(``release_2_0.rst``): A0 and B0 in the clone of ``make signoff``, C0 in
+the clone of ``make signoff-c0``. Every revision read back on 44 of 44
+rows, and the flat block reproduced the sign-off run's output figures at
+every corner. The largest optimism at any one port, in ps:
+
+=============================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Interface, check               A0 SS  A0 TT  A0 FF  B0 SS  B0 TT  B0 FF  C0 SS  C0 TT  C0 FF
+=============================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+inputs, setup                  1.0    0.7    -      1.0    0.7    -      1.0    0.7    -
+outputs, setup                 0.0    0.0    -      0.0    0.0    -      0.0    0.0    -
+inputs, hold                   -      0.6    0.4    -      0.6    0.4    -      0.6    0.4
+outputs, hold                  -      0.7    0.4    -      0.7    0.4    -      0.7    0.4
+=============================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The ``clk`` pin presents 1.43 fF at SS in the views, now that a buffer
+sits at each clock pin (1.1: 4.93 fF). How the 1.0 ps of input setup
+optimism divides between the view's terms was not measured for 2.0. The
+A0 and C0 views are byte for byte those written from the working builds of
+``clock_slews.rst``.
