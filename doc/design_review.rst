@@ -403,3 +403,122 @@ macros have only a typical view.
      - ``make clock-slews`` (``scripts/clock_slews.tcl``) and the tree rules
        of the specification ("Clock tree"); the measurement, the causes and
        each rule's effect are in ``runs/clock_slews.rst``.
+
+Release 2.1
+-----------
+
+The plan for release 2.1 adds spare cells and a metal-programmable revision
+field to C0, and makes C1, a metal-only change on C0's final database that
+limits out-of-range descriptor contexts and adds ``ERRORS`` bit 3. It was
+reviewed against the project and the sign-off command's notes before work
+began (S1 to S8). R29 to R32 were found while the change was specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The ``[frozen]`` table's ``layers`` holds the layers that it names
+       unchanged. Naming the layers that the patch changes would fail every
+       rerouted net on M2 to M4 and leave M5 to M9 unchecked, though the
+       router also moves neighbouring nets and clock trunks.
+     - high
+     - ``layers`` names the layers that must stay as in C0 (M5 to M9 and
+       the vias above M4). The changed layers are recorded with their wire
+       and via counts.
+     - C1's sign-off ``frozen`` check.
+   * - S2
+     - Spare flops left plain or out of the chains fail C0's floorplan scan
+       check or the scan shift simulation's chain count, and with SE tied
+       they fail the scan enable check.
+     - high
+     - Spare flops are SDFHx1 on ``clk`` with SE on ``scan_en`` and only D
+       tied, created before the chains are stitched, so they join them.
+     - C0's project checks (floorplan, scan shift).
+   * - S3
+     - C1's bench with a changed ``ID`` fails on C0 at the ``ID`` reads
+       alone, so a failure on C0 proves nothing about the clamp or bit 3.
+       Random mutants seldom land in a change of a few gates.
+     - high
+     - The expected ``ID`` comes from a define of C1's bench patch. Each
+       new check must fail on C0 with its own message, and C1's
+       configuration plants faults in the change itself.
+     - C1's bench run on C0, and C1's sign-off ``faults``.
+   * - S4
+     - Copying the changed registers' whole fan-in cones would bring the
+       input stage's handshake and the register read multiplexer along,
+       hundreds of gates that no island holds and no metal change can
+       remove.
+     - high
+     - Only the difference is patched, at the points where C1's logic
+       leaves C0's, and equivalence against C1's synthesized netlist proves
+       the result.
+     - C1's sign-off ``equiv`` and ``frozen`` checks.
+   * - S5
+     - The recipe comparison reads only the top Makefile, not
+       ``flow/config.mk``, the hooks, checks, model, bench or
+       configurations, so it would pass with A0's build changed.
+     - medium
+     - The release 2.1 work stays in C0's and C1's own files, and ``git
+       diff --stat v2.0`` over the files that ``make signoff`` reads must be
+       empty, or ``make signoff`` is run again.
+     - The release record.
+   * - S6
+     - C1 has no rows in the run record, and the spares move C0's cell area
+       past the record check's tolerance.
+     - medium
+     - C0 and C1 are recorded with ``--record`` before the clean run.
+     - The sign-off ``record`` check under ``--release``.
+   * - S7
+     - The revision tie cells have no models in the project's own RTL
+       simulations, and synthesis or the tie fanout repair can remove or
+       replace them.
+     - medium
+     - The simulations compile a model of the two cells. The cells carry
+       ``keep`` in the RTL and are ``dont_touch`` before the floorplan's tie
+       repair.
+     - The four-state reset bench, the gate testbenches and C0's netlist.
+   * - S8
+     - Islands on a fixed pitch can land in the mouths of the CDF pin
+       channels, which the soft blockages keep for the macro inputs' wires
+       and hold cells.
+     - medium
+     - Islands follow the placed logic and are moved out of the halos and
+       soft blockages.
+     - C0's hold at FF and its routing.
+   * - R29
+     - A clamp where the binarizer forms the context index, or at the CDF
+       address, would add two gate levels to the bank read address, which
+       ends at a macro input with little setup margin.
+     - medium
+     - The clamp sits in the input stage, between the descriptor register
+       and the lanes' block records, beside the substitution of a reserved
+       size or class.
+     - C1's sign-off ``slack`` check, and the slack of the clamp's paths in
+       C0 and C1 in C1's run record.
+   * - R30
+     - A revision cell pair's unloaded cell has no net, so global placement
+       may put it far from its partner, and a strap change would then need
+       a long wire.
+     - low
+     - The post-global-placement hook moves each unloaded cell next to its
+       partner before detailed placement.
+     - C0's spare and revision cell report.
+   * - R31
+     - The new registers of C1 are spare flops with spare names, and
+       equivalence matches registers most surely by name.
+     - medium
+     - The ECO renames the two spare flops to the names of C1's registers,
+       which changes no mask.
+     - C1's sign-off ``equiv`` check.
+   * - R32
+     - A spare flop that is ``dont_touch`` when the tree is built stops the
+       tree builder (ODB-0370).
+     - medium
+     - Spare flops are marked ``dont_touch`` only after the tree is built.
+     - C0's clock tree stage.

@@ -269,10 +269,17 @@ with the next block.
 A descriptor with a reserved value is still taken, so that the stream stays
 in step. A ``tx_size`` of 19 to 31 is coded as TX_4X4, a ``scan_class`` of 3
 or a one-dimensional class on a transform wider or taller than 16 is coded as
-two-dimensional, and each sets its bit in the ``ERRORS`` register. An
-out-of-range ``skip_ctx`` or ``dc_sign_ctx`` is used as given. It reads the
-image word that the index formula gives and writes it back adapted as a
-two-symbol CDF, which overwrites the CDF stored there.
+two-dimensional, and each sets its bit in the ``ERRORS`` register.
+
+Revision C1 also limits the contexts. A ``skip_ctx`` of 13 to 15 is coded as
+12 and a ``dc_sign_ctx`` of 3 as 2, and either sets bit 3 of ``ERRORS``. A
+block with a reserved size or class and an out-of-range context sets both
+bits, and its ``skip_ctx`` indexes the CDFs of the size that is coded.
+
+In revisions A0, B0 and C0 an out-of-range ``skip_ctx`` or ``dc_sign_ctx``
+is used as given. It reads the image word that the index formula gives and
+writes it back adapted as a two-symbol CDF, which overwrites the CDF stored
+there, and sets no bit in ``ERRORS``.
 
 The size is substituted first and the class is then judged on the size
 that is coded, so TX_16X64 with a one-dimensional class is coded as
@@ -494,8 +501,8 @@ of ``TILES`` wrap on their own.
    * - 0x00
      - ``ID``
      - read
-     - 0x4543_0001
-     - block identifier and revision
+     - 0x4543_0001 (C1: 0x4543_0002)
+     - bits 31:16 block identifier, bits 15:0 revision
    * - 0x01
      - ``CONTROL``
      - read, write
@@ -527,7 +534,8 @@ of ``TILES`` wrap on their own.
      - read, write 1 to clear
      - 0
      - bit 0 reserved ``tx_size``, bit 1 reserved or unsupported
-       ``scan_class``, bit 2 reserved context command
+       ``scan_class``, bit 2 reserved context command, bit 3 out-of-range
+       ``skip_ctx`` or ``dc_sign_ctx`` (C1 only, 0 in A0, B0 and C0)
    * - 0x07
      - ``SCRATCH``
      - read, write
@@ -572,3 +580,8 @@ follows.
      - Counters are read-only, so the increment alone takes effect.
    * - ``ERRORS`` cleared in the cycle that sets a bit
      - The bit stays set.
+   * - A descriptor whose ``skip_ctx`` or ``dc_sign_ctx`` is out of range
+     - A0, B0 and C0: the context is used as given and overwrites the CDF at
+       the word it indexes. C1: the context is coded as 12 or 2, no CDF
+       outside the block's own contexts changes, and ``ERRORS`` bit 3 is
+       set.

@@ -1194,6 +1194,170 @@ measured 13.0 mV (1.85%) on VDD and 12.1 mV (1.73%) on VSS at 151.7 mW,
 from the same feed points (``runs/second_pass.rst``); why it is lower at
 the same power has not been examined either.
 
+Metal revisions
+---------------
+
+C0 carries spare cells and a revision field, so that a functional fix found
+after its base masks are made needs new metal masks only. Revision C1 is such
+a fix, made on C0's routed database by a script that changes wires and vias
+alone. A0 and B0 have neither spares nor a revision field, and read the same
+``ID`` as C0.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 15:0 of ``ID`` come from 16 revision cells, ``u_regs.u_revision[n]``
+(``esker_revision_bit``). Each is a TIEHIx1 and a TIELOx1 placed side by
+side, and the bit's net is strapped to the output of one of them. The other
+cell has no load. Bits 31:16 are constants of the read multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Revision
+     - ``ID``
+     - Bits strapped high
+   * - A0, B0, C0
+     - 0x4543_0001
+     - bit 0
+   * - C1
+     - 0x4543_0002
+     - bit 1
+
+The cells are instantiated in the RTL with the ``keep`` attribute, since
+synthesis would otherwise drop the unloaded one. C0's floorplan hook marks
+all 32 cells ``dont_touch`` before the tie fanout repair, which would
+otherwise replace them with tie cells of its own next to each load. Global
+placement puts the unloaded cell of a pair anywhere, so the
+post-global-placement hook moves it next to its partner, and the
+post-detailed-placement hook fixes both. To change a bit, the net is taken
+off one cell's output and joined to the other's, which costs a few microns
+of M1 and M2 and the vias between them.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in islands, each of the cells below. The mix covers a
+register, two-level logic in either polarity, a repeater for a longer net,
+and a delay cell for a hold fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Use
+   * - SDFHx1_ASAP7_75t_R
+     - 2
+     - 0.729
+     - register, on ``clk``
+   * - NAND2x1_ASAP7_75t_R
+     - 3
+     - 0.262
+     - logic
+   * - NOR2x1_ASAP7_75t_R
+     - 3
+     - 0.262
+     - logic
+   * - AOI21x1_ASAP7_75t_R
+     - 2
+     - 0.233
+     - logic, multiplexer
+   * - OAI21x1_ASAP7_75t_R
+     - 2
+     - 0.233
+     - logic, multiplexer
+   * - AOI22x1_ASAP7_75t_R
+     - 1
+     - 0.146
+     - logic, multiplexer
+   * - OAI22x1_ASAP7_75t_R
+     - 1
+     - 0.146
+     - logic, multiplexer
+   * - INVx1_ASAP7_75t_R
+     - 3
+     - 0.131
+     - logic
+   * - BUFx2_ASAP7_75t_R
+     - 2
+     - 0.146
+     - repeater
+   * - BUFx4_ASAP7_75t_R
+     - 1
+     - 0.102
+     - repeater for a long or loaded net
+   * - HB1xp67_ASAP7_75t_R
+     - 2
+     - 0.117
+     - hold delay
+   * - TIELOx1_ASAP7_75t_R
+     - 1
+     - 0.044
+     - drives every spare input of the island
+   * - TIEHIx1_ASAP7_75t_R
+     - 1
+     - 0.044
+     - constant 1 for a patch
+   * - Island
+     - 24
+     - 2.595
+     -
+
+Islands are placed by C0's post-global-placement hook (``c0/spares.tcl``)
+from the globally placed cells, so that they follow each unit's logic. The
+core is divided into bins of 20 um by a quarter of its height. Each bin gets
+one island for every 1,000 placed cells that it holds, rounded up, and no
+island if it holds fewer than 100. An island stands at the centroid of its
+bin's cells, or at points spread across the bin when it has several. A point
+inside a macro's halo or a soft blockage of a CDF pin channel is moved to
+the nearest free point outside, since those mouths are kept for the macro
+inputs' wires and hold cells. Detailed placement then legalizes the islands
+with every other cell, and C0's post-detailed-placement hook fixes them.
+Every placed register and gate should have an island within about 20 um
+of it, and the hook reports the farthest.
+
+Each island's TIELOx1 drives every input of its spare gates and the D input
+of its flops. Outputs are left open. The gates and tie cells are marked
+``dont_touch`` when they are created, so that no repair sizes, moves or
+removes them. The spare flops are scan flops on ``clk``, created before the
+chains are stitched, with SE on ``scan_en``. They join chains 0 to 10 by
+location, like every other core flop, and the scan shift simulation counts
+them. They are sinks of the clock tree and are marked ``dont_touch`` only
+after it is built (C0's post-clock-tree hook), because the tree builder
+stops at a flop that it may not touch. A spare flop loads 0 at every
+functional edge.
+
+Revision C1
+~~~~~~~~~~~
+
+C1 corrects the coding of an out-of-range context. A ``skip_ctx`` of 13 to 15
+is coded as 12 and a ``dc_sign_ctx`` of 3 as 2, so that a descriptor never
+reads or writes a CDF outside its own contexts. Each such block sets bit 3
+of ``ERRORS`` (interface, "Block descriptor").
+
+The value is clamped in the input stage, where the reserved ``tx_size`` and
+``scan_class`` are substituted, on the way from the descriptor register to
+the block records of the lanes. These paths end in the records, which only
+load at a block's first beat, and have several hundred picoseconds of slack
+at SS in C0. Clamping where the binarizer forms the context index would
+lengthen the index's path to the CDF bank address, which ends at a macro
+input. Out-of-range contexts are reported by a third bit of the input
+stage's error event register, set with bits 0 and 1 at the edge that takes
+the block's first beat, so ``ERRORS`` bit 3 is set one cycle later, as bits
+0 to 2 are.
+
+C1 is a metal-only change on C0's final database. Only the difference is
+patched, at the points where C1's logic leaves C0's: the descriptor's
+context fields on their way to the block records, the new error event, the
+``ERRORS`` bit with its clear, and bit 3 of the read data. The new gates and
+the two new registers are spare cells near their loads, and equivalence
+against C1's synthesized netlist proves the result. The revision cells of
+bits 0 and 1 change their straps.
+
 Budgets
 -------
 
