@@ -91,7 +91,7 @@ c0-project-checks:
 	status=0; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	$(MAKE) --no-print-directory sdc-values || status=1; \
-	XCHECK_OUT=$(BUILD)/checks/xcheck_c0 scripts/xcheck.sh $(C0_DIR)/rtl || status=1; \
+	XCHECK_OUT=$(BUILD)/checks/xcheck_c0 XCHECK_DESIGN=$(C0_DIR)/design.json scripts/xcheck.sh $(C0_DIR)/rtl || status=1; \
 	$(MAKE) --no-print-directory c0-gate-check || status=1; \
 	CHECK_ODB=$(C0_FINAL_ODB) FLOW_CONFIG=c0/config.mk \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \

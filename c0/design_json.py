@@ -12,6 +12,11 @@ with open('design.json') as source:
 for name in design['files']:
     if not name.startswith('rtl/'):
         raise SystemExit(f'design.json names {name}, outside rtl/')
+
+# Add C0's own sources ahead of the top
+top = design['files'].index(f'rtl/{design["top"]}.sv')
+design['files'][top:top] = ['rtl/esker_revision_bit.sv']
+
 design['files'] = [f'{c0_dir}/{name}' for name in design['files']]
 design['flow'] = {'config': 'c0/config.mk', 'sdc': ['build/b0/constraints/esker_ec_func.sdc']}
 with open(out, 'w') as target:

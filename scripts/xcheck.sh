@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Four-state reset check
 # Usage: scripts/xcheck.sh [RTL_DIR]   (from the repository root; RTL_DIR defaults to rtl, output in $XCHECK_OUT)
+# A revision with sources of its own names its design description in $XCHECK_DESIGN.
 
 set -u
 rtl_dir=${1:-rtl}
 out=${XCHECK_OUT:-build/checks/xcheck}
+design=${XCHECK_DESIGN:-design.json}
 cases=tests/cases/small
 failed=0
 
@@ -17,12 +19,12 @@ fail() {
 echo "xcheck: RTL from $rtl_dir, output in $out"
 mkdir -p "$out"
 sources=()
-if listing=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'); then
+if listing=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
   for file in $listing; do
-    sources+=("$rtl_dir/${file#rtl/}")
+    sources+=("$rtl_dir/${file##*rtl/}")
   done
 else
-  fail "cannot read the RTL list from design.json"
+  fail "cannot read the RTL list from $design"
 fi
 sources+=("$rtl_dir"/models/*.sv tests/xcheck/ICGx1_ASAP7_75t_R.sv tests/xcheck/esker_ec_xcheck_tb.sv)
 missing=0
