@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Four-state reset check
 # Usage: scripts/xcheck.sh [RTL_DIR]   (from the repository root; RTL_DIR defaults to rtl, output in $XCHECK_OUT)
-# A revision with sources of its own names its design description in $XCHECK_DESIGN.
+# A revision with sources of its own names its design description in $XCHECK_DESIGN and its ID in $XCHECK_ID.
 
 set -u
 rtl_dir=${1:-rtl}
@@ -80,7 +80,7 @@ while IFS= read -r line; do
     "TESTBENCH PASS" | "TESTBENCH FAIL"*) verdict=$line ;;
     *) fail "unparsed line above" ;;
   esac
-done < <(timeout 600 vvp -n "$out/xcheck.vvp" "+cases=$cases" 2>&1; echo "xcheck: vvp status $?")
+done < <(timeout 600 vvp -n "$out/xcheck.vvp" "+cases=$cases" ${XCHECK_ID:+"+id=$XCHECK_ID"} 2>&1; echo "xcheck: vvp status $?")
 
 # Judge the run
 if [ -z "$verdict" ]; then
