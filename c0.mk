@@ -131,3 +131,5 @@ c0-unit-picture:
 	  $(C0_ORFS) FLOW_VARIANT=c0_eco run RUN_SCRIPT=$(abspath flow/unit_picture.tcl) RUN_LOG_NAME_STEM=unit_picture
 	cp $(BUILD)/units_c0/placement_units_small.png runs/c0_placement_units.png
 .PHONY: c0-unit-picture
+
+include c1.mk
