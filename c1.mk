@@ -36,3 +36,35 @@ c1-gate-check: c1-rtl
 	GATES_DESIGN=$(C1_DIR)/design.json GATES_OUT=$(BUILD)/gates_c1 tests/gates_c0/run.sh
 
 .PHONY: c1-rtl c1-synth c1-xcheck c1-gate-check
+
+# C1: the metal-only patch on C0's final database
+# eco/c1.tcl builds the patch from spares and writes the patched layout with
+# the wires of every patched net taken up. eco/c1_route.tcl routes those nets
+# in a session of their own, in which every other net is held, below the
+# layers that C1 keeps as in C0. Their wiring is spliced into the patched
+# layout, which becomes the fill stage's database of the c1_eco variant.
+C1_ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/c1_eco
+C1_ECO_OBJECTS := $(FLOW_WORK)/objects/asap7/esker_ec/c1_eco
+C1_TOP_LAYER ?= M4
+c1-eco: c1-synth
+	test -s $(C0_FINAL_ODB)
+	rm -rf $(C1_ECO_RESULTS) $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/esker_ec/c1_eco)
+	mkdir -p $(C1_ECO_RESULTS) $(C1_ECO_OBJECTS)
+	cp $(C1_RESULTS)/1_2_yosys.v $(C1_RESULTS)/1_synth.odb $(C0_RESULTS)/5_route.sdc $(C1_ECO_RESULTS)/
+	cp $(C0_ECO_RESULTS)/6_final.sdc $(C1_ECO_RESULTS)/6_1_fill.sdc
+	C1_PATCH=$(abspath eco/c1_patch.tcl) C1_START_ODB=$(abspath $(C0_FINAL_ODB)) \
+	C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
+		$(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
+		RUN_SCRIPT=$(abspath eco/c1.tcl) RUN_LOG_NAME_STEM=6_c1_patch
+	C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
+	C1_TOP_LAYER=$(C1_TOP_LAYER) C1_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_route_drc.rpt \
+	C1_ROUTED_DEF=$(C1_ECO_OBJECTS)/routed.def \
+		$(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
+		RUN_SCRIPT=$(abspath eco/c1_route.tcl) RUN_LOG_NAME_STEM=6_c1_route
+	python3 eco/c1_splice.py $(C1_ECO_OBJECTS)/patched.def $(C1_ECO_OBJECTS)/routed.def \
+		$(C1_ECO_OBJECTS)/patched_nets.txt $(C1_ECO_OBJECTS)/spliced.def
+	C1_SPLICED_DEF=$(C1_ECO_OBJECTS)/spliced.def \
+		$(C1_ORFS) FLOW_VARIANT=c1_eco run RUN_SCRIPT=$(abspath eco/c1_finish.tcl) RUN_LOG_NAME_STEM=6_c1_finish
+	$(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
+
+.PHONY: c1-eco

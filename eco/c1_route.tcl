@@ -1,0 +1,86 @@
+# C1 patch routing with the rest held
+
+# Read the patched layout
+# The session starts from the DEF, since the router cannot hold wires of a
+# database read from .odb: every net but the patched ones becomes a special
+# net with its shapes as special wires, which the router treats as fixed.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef [split [string trim $::env(ADDITIONAL_LEFS)]] {
+  read_lef $lef
+}
+read_def $::env(C1_PATCHED_DEF)
+set block [ord::get_db_block]
+
+# Read the patched nets
+set patched {}
+set handle [open $::env(C1_PATCHED_NETS)]
+while {[gets $handle name] >= 0} {
+  if {$name eq ""} {
+    continue
+  }
+  if {[$block findNet $name] == "NULL"} {
+    utl::error FLW 960 "Patched net $name is not in $::env(C1_PATCHED_DEF)."
+  }
+  dict set patched $name 1
+}
+close $handle
+puts "C1 route: [dict size $patched] patched nets"
+
+# Hold every other routed net
+set held 0
+set shapes 0
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $patched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        set via [$box getTechVia]
+        if {$via == "NULL"} {
+          set via [$box getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "C1 route: $held nets held as $shapes special shapes"
+
+# Route the patched nets below the held layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(C1_TOP_LAYER)
+global_route -verbose
+detailed_route -output_drc $::env(C1_ROUTE_DRC) -verbose 1
+
+# Count the router's markers
+set markers 0
+set handle [open $::env(C1_ROUTE_DRC)]
+while {[gets $handle line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $handle
+puts "C1 route: $markers router markers"
+if {$markers > 0} {
+  utl::error FLW 961 "The patched nets route with $markers markers."
+}
+write_def $::env(C1_ROUTED_DEF)
