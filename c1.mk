@@ -68,3 +68,49 @@ c1-eco: c1-synth
 	$(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
 
 .PHONY: c1-eco
+
+# Wiring of C0 and C1 by layer
+C1_LAYERS := $(BUILD)/c1_layers.tsv
+c1-layers:
+	C1_LAYERS_BEFORE=$(abspath $(C0_FINAL_ODB)) C1_LAYERS_AFTER=$(abspath $(C1_FINAL_ODB)) \
+	C1_LAYERS_OUT=$(abspath $(C1_LAYERS)) \
+		openroad -exit -no_init -threads 1 eco/c1_layers.tcl
+
+# C1 sign-off
+# The full sign-off run, then the project's checks on C1's RTL and final
+# database, as for C0.
+C1_CONFIG := signoff/esker_ec_c1.toml
+C1_SIGNOFF_OUT := $(BUILD)/signoff/esker_ec_c1
+C1_FINAL_ODB := $(C1_ECO_RESULTS)/6_final.odb
+signoff-c1: c1-eco
+	$(MAKE) --no-print-directory signoff-c1-run
+
+signoff-c1-run:
+	test -s $(C1_FINAL_ODB)
+	status=0; \
+	signoff run $(C1_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(C1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory c1-project-checks || status=1; \
+	echo "make signoff-c1-run: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# C1's project checks
+c1-project-checks:
+	status=0; \
+	$(MAKE) --no-print-directory c1-xcheck || status=1; \
+	$(MAKE) --no-print-directory c1-gate-check || status=1; \
+	CHECK_ODB=$(C1_FINAL_ODB) FLOW_CONFIG=c1/config.mk \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	python3 scripts/scan_shift_sim.py $(C1_FINAL_ODB) --work $(BUILD)/scan_sim_c1 || status=1; \
+	for corner in slow:SS fast:FF; do \
+	  CHECK_ODB=$(C1_FINAL_ODB) CHECK_CORNER=$${corner%:*} \
+	    CHECK_SPEF=$(C1_SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
+	    $(C1_ORFS) FLOW_VARIANT=c1_eco run RUN_SCRIPT=$(abspath scripts/check_targets.tcl) \
+	    RUN_LOG_NAME_STEM=targets_c1_$${corner%:*} || status=1; \
+	done; \
+	$(MAKE) --no-print-directory clock-slews-set SLEW_NAME=c1 SLEW_ODB=$(abspath $(C1_FINAL_ODB)) \
+	  SLEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) SLEW_SIGNOFF=$(abspath $(C1_SIGNOFF_OUT)) || status=1; \
+	$(MAKE) --no-print-directory c1-layers || status=1; \
+	echo "project checks c1: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+.PHONY: c1-layers signoff-c1 signoff-c1-run c1-project-checks
