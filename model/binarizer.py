@@ -7,6 +7,10 @@ from . import av1_tables as t
 from .cdf_image import (ALL_ZERO, EOB_PT, EOB_EXTRA, COEFF_BASE_EOB, COEFF_BASE,
                         COEFF_BR, DC_SIGN, BYPASS)
 
+# Contexts that the descriptor fields own
+SKIP_CONTEXTS = 13
+DC_SIGN_CONTEXTS = 3
+
 
 class Symbol(NamedTuple):
     kind: int
@@ -51,6 +55,16 @@ class Block:
         if t.TX_WIDTH[tx_size] > 16 or t.TX_HEIGHT[tx_size] > 16:
             return t.TX_CLASS_2D
         return self.scan_class
+
+    def coded_skip_ctx(self, clamp=False):
+        """skip_ctx as coded: revision C1 limits it to 12, earlier revisions use it as given."""
+        return min(self.skip_ctx, SKIP_CONTEXTS - 1) if clamp else self.skip_ctx
+
+    def coded_dc_sign_ctx(self, clamp=False):
+        return min(self.dc_sign_ctx, DC_SIGN_CONTEXTS - 1) if clamp else self.dc_sign_ctx
+
+    def context_out_of_range(self):
+        return self.skip_ctx >= SKIP_CONTEXTS or self.dc_sign_ctx >= DC_SIGN_CONTEXTS
 
     def area(self):
         tx_size = self.coded_tx_size()
@@ -122,8 +136,9 @@ def golomb_bits(level):
     return [0] * (length - 1) + [(value >> (length - 1 - i)) & 1 for i in range(length)]
 
 
-def binarize(block):
-    """Symbols of one block in coding order; the last carries the block's tile_last."""
+def binarize(block, clamp=False):
+    """Symbols of one block in coding order; the last carries the block's tile_last.
+    With clamp, out-of-range contexts are coded as revision C1 codes them."""
     tx_size = block.coded_tx_size()
     tx_class = block.coded_class()
     txctx = t.TX_SIZE_CONTEXT[tx_size]
@@ -141,7 +156,7 @@ def binarize(block):
         symbols.append(Symbol(kind, value, ctx, txctx, block.plane, size))
 
     # Skip flag and end of block
-    put(ALL_ZERO, int(eob == 0), block.skip_ctx)
+    put(ALL_ZERO, int(eob == 0), block.coded_skip_ctx(clamp))
     if eob:
         eob_pt = t.eob_position_class(eob)
         put(EOB_PT, eob_pt - 1, int(tx_class != t.TX_CLASS_2D), eob_size)
@@ -174,7 +189,7 @@ def binarize(block):
             if not coefficient:
                 continue
             if c == 0:
-                put(DC_SIGN, int(coefficient < 0), block.dc_sign_ctx)
+                put(DC_SIGN, int(coefficient < 0), block.coded_dc_sign_ctx(clamp))
             else:
                 put(BYPASS, int(coefficient < 0))
             if abs(coefficient) > t.GOLOMB_OFFSET:

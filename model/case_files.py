@@ -64,7 +64,7 @@ def read_case(folder):
     return blocks, lanes, read_hex(os.path.join(folder, "counts.hex"), 8), len(beats)
 
 
-def decode_case(folder):
+def decode_case(folder, clamp=False):
     """Decode every tile of a case from its files and compare with its beats and saved images."""
     blocks, lanes, counts, beat_count = read_case(folder)
     expect(counts[0] == beat_count, "counts.hex gives %d beats, beats.hex holds %d" % (counts[0], beat_count))
@@ -83,12 +83,12 @@ def decode_case(folder):
         expect(counts[7 + lane] == len(lane_blocks), "lane %d block count" % lane)
         lane_symbols = 0
         for group, data, load, save in zip(groups, tiles, loads, saves):
-            decoded, final, verdict = decode_tile(data, group, load)
+            decoded, final, verdict = decode_tile(data, group, load, clamp)
             for block, coefficients in zip(group, decoded):
                 expect(coefficients == block.coefficients, "lane %d: a block decodes differently" % lane)
             expect(final == save, "lane %d: saved image differs from the decoder's CDFs" % lane)
             expect(verdict is None, verdict)
-            lane_symbols += sum(len(binarize(block)) for block in group)
+            lane_symbols += sum(len(binarize(block, clamp)) for block in group)
         expect(counts[5 + lane] == lane_symbols, "lane %d symbol count %d, files say %d"
                % (lane, lane_symbols, counts[5 + lane]))
         symbols.append(lane_symbols)

@@ -9,11 +9,12 @@ from .range_coder import ReferenceEncoder, interval_bounds
 from .tile_coder import CdfStage
 
 class Case:
-    def __init__(self, name, blocks, images, chain=False):
+    def __init__(self, name, blocks, images, chain=False, clamp=False):
         self.name = name
         self.blocks = blocks
         self.images = images
         self.chain = chain
+        self.clamp = clamp
 
 
 # Initial CDFs

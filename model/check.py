@@ -10,12 +10,13 @@ import traceback
 from . import av1_tables as t
 from .binarizer import Block, LevelMap, binarize
 from .cases import BUILDERS, extreme_icdf, random_coefficients, random_image
+from .cases_c1 import C1_BUILDERS, C1_FOLDER, check_c1_coverage, error_bits
 from .cdf_image import (ALL_ZERO, BYPASS, BYPASS_ICDF, COEFF_BASE, COEFF_BASE_EOB, COEFF_BR, DC_SIGN,
                         CONTINUATION_WORDS, EOB_EXTRA, EOB_PT, IMAGE_LAYOUT, ImageMapError, adapt,
-                        adaptation_rate, check_image_map, loaded_image, pack_record, record_words,
-                        unpack_record)
+                        adaptation_rate, cdf_location, check_image_map, loaded_image, pack_record,
+                        record_words, unpack_record)
 from .case_files import FILES, check_coverage, decode_case, expect
-from .generate_cases import DEFAULT_OUTPUT, generate, write
+from .generate_cases import C1_OUTPUT, DEFAULT_OUTPUT, generate, write
 from .range_coder import RangeDecoder, RangeEncoder, ReferenceEncoder, interval_bounds
 from .tile_coder import decode_tile, encode_tile
 
@@ -304,7 +305,8 @@ def test_cases(cases_folder):
     with tempfile.TemporaryDirectory(prefix="esker_cases_") as scratch:
         write(scratch, generate(list(BUILDERS), report=lambda line: print("    " + line)))
         expected = sorted(os.listdir(scratch))
-        present = sorted(os.listdir(cases_folder)) if os.path.isdir(cases_folder) else []
+        present = sorted(name for name in os.listdir(cases_folder) if name != C1_FOLDER) \
+            if os.path.isdir(cases_folder) else []
         expect(present == expected, "%s holds %s, the generator writes %s" % (cases_folder, present, expected))
         for name in expected:
             files = sorted(os.listdir(os.path.join(cases_folder, name)))
@@ -335,6 +337,115 @@ def test_cases(cases_folder):
     expect(not problems, "; ".join(problems))
 
 
+# Revision C1 switch
+def test_contexts_as_given():
+    block = Block(0, t.TX_8X8, 0, plane=1, skip_ctx=15, dc_sign_ctx=3, coefficients=[5] + [0] * 63)
+    given = [(s.kind, s.ctx) for s in binarize(block) if s.kind in (ALL_ZERO, DC_SIGN)]
+    clamped = [(s.kind, s.ctx) for s in binarize(block, clamp=True) if s.kind in (ALL_ZERO, DC_SIGN)]
+    expect(given == [(ALL_ZERO, 15), (DC_SIGN, 3)], "contexts without the switch %s" % given)
+    expect(clamped == [(ALL_ZERO, 12), (DC_SIGN, 2)], "contexts with the switch %s" % clamped)
+
+    # Without the switch the index formula reaches the next size's all-zero CDFs and chroma's DC sign
+    words = {}
+    for clamp in (False, True):
+        for symbol in binarize(block, clamp):
+            if symbol.kind in (ALL_ZERO, DC_SIGN):
+                words[(symbol.kind, clamp)] = cdf_location(symbol)[0]
+    expect(words == {(ALL_ZERO, False): 28, (DC_SIGN, False): 883, (ALL_ZERO, True): 25, (DC_SIGN, True): 882},
+           "CDF words %s" % words)
+    print("    TX_8X8 chroma, skip_ctx 15 and dc_sign_ctx 3: words 28 and 883 as given, 25 and 882 clamped")
+
+    # A reserved size takes TX_4X4's contexts
+    reserved = Block(0, 25, 0, skip_ctx=14, coefficients=[0] * 16)
+    symbol = binarize(reserved, clamp=True)[0]
+    expect((symbol.ctx, symbol.txctx, cdf_location(symbol)[0]) == (12, 0, 12), "reserved size %s" % (symbol,))
+    expect(error_bits(reserved) == 9 and error_bits(block) == 8, "ERRORS bits %d and %d"
+           % (error_bits(reserved), error_bits(block)))
+    print("    tx_size 25 with skip_ctx 14 codes all_zero context 12 of TX_4X4 (word 12), ERRORS bits 0 and 3")
+
+
+def test_switch_in_range():
+    rng = random.Random(17)
+    tiles = 0
+    for _ in range(40):
+        blocks = []
+        for _ in range(rng.randrange(1, 6)):
+            tx_size = rng.randrange(t.TX_SIZES + 3)
+            block = Block(rng.randrange(2), tx_size, rng.randrange(4), plane=rng.randrange(2),
+                          skip_ctx=rng.randrange(13), dc_sign_ctx=rng.randrange(3))
+            block.coefficients = random_coefficients(rng, block.area(), rng.choice(["zero", "sparse", "dense"]))
+            blocks.append(block)
+        blocks[-1].tile_last = 1
+        image = random_image(rng, {"extreme": 0.3})
+        given, clamped = encode_tile(blocks, image), encode_tile(blocks, image, clamp=True)
+        expect(given.data == clamped.data and given.image == clamped.image,
+               "the switch changed a tile whose contexts are in range")
+        tiles += 1
+    print("    %d tiles with every context in range code and save alike with and without the switch" % tiles)
+
+
+def test_switch_out_of_range():
+    rng = random.Random(18)
+    changed = decoded = 0
+    for skip_ctx, dc_sign_ctx in ((13, 0), (14, 1), (15, 2), (0, 3), (15, 3)):
+        for tx_size in (t.TX_4X4, t.TX_8X8, t.TX_32X32, t.TX_64X64, 27):
+            block = Block(rng.randrange(2), tx_size, 0, plane=rng.randrange(2), skip_ctx=skip_ctx,
+                          dc_sign_ctx=dc_sign_ctx, tile_last=1)
+            block.coefficients = random_coefficients(rng, block.area(), "mid")
+            block.coefficients[0] = block.coefficients[0] or 7
+            image = random_image(rng, {})
+            given, clamped = encode_tile([block], image), encode_tile([block], image, clamp=True)
+            changed += int(given.data != clamped.data)
+
+            # The clamped coding decodes back only with the switch
+            coefficients, final, verdict = decode_tile(clamped.data, [block], image, clamp=True)
+            expect(coefficients == [block.coefficients] and final == clamped.image and verdict is None,
+                   "clamped tile did not decode back")
+            decoded += 1
+
+            # As given, only the indexed words change outside the block's other CDFs
+            moved = {i for i, (a, b) in enumerate(zip(given.image, clamped.image)) if a != b}
+            expect(moved <= set(range(0, 68)) | {877 + k for k in range(9)},
+                   "the switch moved words %s" % sorted(moved))
+    expect(changed >= 20, "only %d of 25 tiles code differently with the switch" % changed)
+    print("    %d of 25 one-block tiles with out-of-range contexts code differently, %d decode back clamped"
+          % (changed, decoded))
+
+
+def test_c1_cases(cases_folder):
+    problems = []
+    with tempfile.TemporaryDirectory(prefix="esker_cases_c1_") as scratch:
+        write(scratch, generate(list(C1_BUILDERS), report=lambda line: None, builders=C1_BUILDERS))
+        expected = sorted(os.listdir(scratch))
+        present = sorted(os.listdir(cases_folder)) if os.path.isdir(cases_folder) else []
+        expect(present == expected, "%s holds %s, the generator writes %s" % (cases_folder, present, expected))
+        for name in expected:
+            stale = [file_name for file_name in FILES
+                     if open(os.path.join(scratch, name, file_name), "rb").read()
+                     != open(os.path.join(cases_folder, name, file_name), "rb").read()]
+            if stale:
+                problems.append("%s: %s differ from a fresh generation" % (name, ", ".join(stale)))
+            print("    %-10s %s" % (name, "DIFFERS in " + ", ".join(stale) if stale
+                                     else "files identical to a fresh generation"))
+    for name in expected:
+        try:
+            blocks, _lanes, symbols = decode_case(os.path.join(cases_folder, name), clamp=True)
+            detail = check_c1_coverage(name, blocks)
+        except Exception as error:
+            problems.append("%s: %s" % (name, error))
+            print("    %-10s DOES NOT DECODE: %s" % (name, error))
+        else:
+            print("    %-10s decoded clamped, symbols %d + %d; %s" % (name, symbols[0], symbols[1], detail))
+    expect(not problems, "; ".join(problems))
+
+
+C1_TESTS = [
+    ("out-of-range contexts with and without the switch", test_contexts_as_given),
+    ("switch with every context in range", test_switch_in_range),
+    ("switch with out-of-range contexts", test_switch_out_of_range),
+]
+
+
 TESTS = [
     ("scan rule against the specification's scans", test_scan_rule),
     ("transform size and eob tables", test_size_tables),
@@ -353,9 +464,16 @@ TESTS = [
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Self-check of the reference model (python3 -m model.check).")
-    parser.add_argument("--cases", default=DEFAULT_OUTPUT, help="case folder to compare, tests/cases by default")
+    parser.add_argument("--c1", action="store_true",
+                        help="check the switch of revision C1 and its cases in tests/cases/c1 instead")
+    parser.add_argument("--cases", help="case folder to compare, tests/cases (or tests/cases/c1) by default")
     options = parser.parse_args(argv)
-    tests = TESTS + [("test cases in %s" % os.path.relpath(options.cases), lambda: test_cases(options.cases))]
+    if options.c1:
+        folder = options.cases or C1_OUTPUT
+        tests = C1_TESTS + [("C1 test cases in %s" % os.path.relpath(folder), lambda: test_c1_cases(folder))]
+    else:
+        folder = options.cases or DEFAULT_OUTPUT
+        tests = TESTS + [("test cases in %s" % os.path.relpath(folder), lambda: test_cases(folder))]
 
     passed = failed = 0
     for number, (title, test) in enumerate(tests, 1):

@@ -38,8 +38,9 @@ class TileResult:
         self.carries = carries
 
 
-def encode_tile(blocks, image, encoder=None):
-    """Code the blocks of one tile from its initial image; return bytes, final image and symbols."""
+def encode_tile(blocks, image, encoder=None, clamp=False):
+    """Code the blocks of one tile from its initial image; return bytes, final image and symbols.
+    With clamp, out-of-range contexts are coded as revision C1 codes them."""
     encoder = encoder or RangeEncoder()
     stage = CdfStage(image)
     symbols = []
@@ -49,7 +50,7 @@ def encode_tile(blocks, image, encoder=None):
         return symbol.value
 
     for block in blocks:
-        for symbol in binarize(block):
+        for symbol in binarize(block, clamp):
             stage.code(symbol, code)
             symbols.append(symbol)
     data = encoder.finish()
@@ -62,9 +63,10 @@ def encode_tile(blocks, image, encoder=None):
 class CoefficientParser:
     """Reads a tile back to coefficients, following the coefficients syntax."""
 
-    def __init__(self, data, image):
+    def __init__(self, data, image, clamp=False):
         self.decoder = RangeDecoder(data)
         self.stage = CdfStage(image)
+        self.clamp = clamp
 
     def read(self, kind, ctx=0, txctx=0, plane=0, eob_size=0):
         symbol = Symbol(kind, 0, ctx, txctx, plane, eob_size)
@@ -84,7 +86,7 @@ class CoefficientParser:
         scan = t.scan_order(tx_size, tx_class)
         quant = [0] * area
 
-        if self.read(ALL_ZERO, descriptor.skip_ctx, txctx, plane):
+        if self.read(ALL_ZERO, descriptor.coded_skip_ctx(self.clamp), txctx, plane):
             return [0] * area
 
         # End of block
@@ -122,7 +124,7 @@ class CoefficientParser:
             if not quant[pos]:
                 continue
             if c == 0:
-                sign = self.read(DC_SIGN, descriptor.dc_sign_ctx, txctx, plane)
+                sign = self.read(DC_SIGN, descriptor.coded_dc_sign_ctx(self.clamp), txctx, plane)
             else:
                 sign = self.read_bit()
             level = quant[pos]
@@ -177,8 +179,8 @@ class CoefficientParser:
         return magnitude + (7 if row == 0 else 14)
 
 
-def decode_tile(data, descriptors, image):
+def decode_tile(data, descriptors, image, clamp=False):
     """Coefficients of every block of a tile, the final image and the trailing-bit verdict."""
-    parser = CoefficientParser(data, image)
+    parser = CoefficientParser(data, image, clamp)
     blocks = [parser.block(descriptor) for descriptor in descriptors]
     return blocks, parser.stage.image, parser.decoder.check_trailing_bits()
