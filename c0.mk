@@ -91,7 +91,7 @@ c0-project-checks:
 	status=0; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	$(MAKE) --no-print-directory sdc-values || status=1; \
-	XCHECK_OUT=$(BUILD)/checks/xcheck_c0 scripts/xcheck.sh $(C0_DIR)/rtl || status=1; \
+	XCHECK_OUT=$(BUILD)/checks/xcheck_c0 XCHECK_DESIGN=$(C0_DIR)/design.json scripts/xcheck.sh $(C0_DIR)/rtl || status=1; \
 	$(MAKE) --no-print-directory c0-gate-check || status=1; \
 	CHECK_ODB=$(C0_FINAL_ODB) FLOW_CONFIG=c0/config.mk \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
@@ -131,3 +131,5 @@ c0-unit-picture:
 	  $(C0_ORFS) FLOW_VARIANT=c0_eco run RUN_SCRIPT=$(abspath flow/unit_picture.tcl) RUN_LOG_NAME_STEM=unit_picture
 	cp $(BUILD)/units_c0/placement_units_small.png runs/c0_placement_units.png
 .PHONY: c0-unit-picture
+
+include c1.mk
