@@ -36,3 +36,43 @@ c1-gate-check: c1-rtl
 	GATES_DESIGN=$(C1_DIR)/design.json GATES_OUT=$(BUILD)/gates_c1 tests/gates_c0/run.sh
 
 .PHONY: c1-rtl c1-synth c1-xcheck c1-gate-check
+
+# C1's cases and the model's check of its switch
+c1-cases:
+	python3 -m model.generate_cases --c1
+
+c1-model-check:
+	python3 -m model.check --c1
+
+# C1's testbench: a copy of the locked bench with C1's patch applied
+# The copy replaces the old one only where it differs, as C1's RTL does.
+c1-tb:
+	rm -rf $(C1_DIR)/tb.new
+	mkdir -p $(C1_DIR)/tb.new/tb $(C1_DIR)/tb
+	cp tb/esker_ec_tb.sv $(C1_DIR)/tb.new/tb/
+	patch -s -d $(C1_DIR)/tb.new -p1 --no-backup-if-mismatch < c1/tb.patch
+	if ! cmp -s $(C1_DIR)/tb.new/tb/esker_ec_tb.sv $(C1_DIR)/tb/esker_ec_tb.sv; then \
+	  mv $(C1_DIR)/tb.new/tb/esker_ec_tb.sv $(C1_DIR)/tb/esker_ec_tb.sv; fi
+	rm -rf $(C1_DIR)/tb.new
+	@echo "c1-tb: $(C1_DIR)/tb/esker_ec_tb.sv"
+
+# C1's bench in the project's own simulation, on C1's RTL and on C0's
+# On C0's RTL, with C0's revision in ID, every run that holds a C1 check must
+# fail with that check's message; the other four pass.
+c1-bench: c1-rtl c1-tb
+	BENCH_OUT=$(C1_DIR)/bench_c1 c1/bench.sh $(C1_DIR)/design.json
+
+c1-bench-c0: c1-rtl c1-tb
+	BENCH_OUT=$(C1_DIR)/bench_c0 BENCH_RTL=$(C0_DIR)/design.json BENCH_REVISION=1 \
+	  c1/bench.sh $(C1_DIR)/design.json
+
+# C1's sign-off function checks and planted faults on its RTL
+C1_CONFIG := signoff/esker_ec_c1.toml
+c1-function: c1-rtl c1-tb b0-constraints
+	signoff run $(C1_CONFIG) --only lock,design,bench,coverage,mutants \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c1_function
+
+c1-faults: c1-rtl c1-tb b0-constraints
+	signoff run $(C1_CONFIG) --only faults -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c1_faults
+
+.PHONY: c1-cases c1-model-check c1-tb c1-bench c1-bench-c0 c1-function c1-faults

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write C1's design description from C0's: the RTL from the patched copy, B0's constraints and C1's flow."""
+"""Write C1's design description from C0's: the RTL and the bench from the patched copies, C1's cases,
+B0's constraints and C1's flow."""
 
 import json
 import os
@@ -18,6 +19,12 @@ for name in design['files']:
         raise SystemExit(f'{c0_json} names {name}, outside {c0_rtl}')
 design['files'] = [f'{c1_dir}/rtl/{name[len(c0_rtl):]}' for name in design['files']]
 design['flow'] = {'config': 'c1/config.mk', 'sdc': ['build/b0/constraints/esker_ec_func.sdc']}
+
+# Point the bench at its C1 copy and C1's cases, with C1's revision in ID
+bench = design['bench']
+bench['files'] = [f'{c1_dir}/tb/{os.path.basename(name)}' for name in bench['files']]
+bench['data'] = bench['data'] + ['tests/cases/c1']
+bench['defines'] = {'ESKER_EC_REVISION': '2'}
 
 with open(out, 'w') as target:
     json.dump(design, target, indent=2)
