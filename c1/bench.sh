@@ -72,7 +72,7 @@ fi
 # Run
 failed=0
 for plusargs in "${runs[@]}"; do
-  name=$(tr -d '+' <<<"$plusargs" | tr ' ' ',')
+  name=$(tr -d '+' <<<"$plusargs" | tr ' /' ',_')
   log="$out/run.$name.log"
   # shellcheck disable=SC2086
   timeout "$limit" "$out/obj/bench" $plusargs +period_ns=1.111 > "$log" 2>&1

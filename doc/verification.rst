@@ -290,3 +290,96 @@ table. It failed on the databases of release 1.1 (114.9 ps on A0 and B0,
 131.4 ps on C0), its bad input, and on a missing parasitics file; the
 lines are in ``runs/clock_slews.rst``. It is part of the project checks of
 ``make signoff`` and ``make signoff-c0``.
+
+C1
+--
+
+C1 runs the locked bench with its own additions, which ``c1/tb.patch``
+makes in a copy (``make -f Makefile -f c0.mk c1-tb`` writes
+``build/c1/tb/esker_ec_tb.sv``). The copy expects ``ID`` bits 15:0 from the
+define ``ESKER_EC_REVISION``, which C1's design description sets to 2, and
+reads C1's cases from ``tests/cases/c1/``, which the model writes with
+out-of-range contexts clamped (``make -f Makefile -f c0.mk c1-cases``,
+``model/README.rst``). The sign-off tool allows twelve runs, so each addition
+goes at the end of the run that shares its subject, and the other four runs
+are A0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Run
+     - C1 case
+     - What the addition checks
+   * - ``+test=onedim``
+     - first
+     - on each lane, a tile with an out-of-range ``skip_ctx`` and one with a
+       ``dc_sign_ctx`` of 3 in its first block, each beside a block that
+       codes the clamped context
+   * - ``+test=backpressure``
+     - last
+     - the same in the tiles' last blocks, with input gaps and output and
+       save stalls
+   * - ``+test=lane_order``
+     - run
+     - runs of eight all-zero blocks on one lane whose ``skip_ctx`` values
+       of 12 to 15 code one context back to back, and runs of DC signs on
+       ``dc_sign_ctx`` 2 and 3, on both lanes
+   * - ``+test=reserved``
+     - reserved
+     - out-of-range contexts in and next to blocks with a reserved
+       ``tx_size`` or ``scan_class``, and ``ERRORS`` bits 0, 1 and 3 after
+       the case
+   * - ``+test=context``
+     - image
+     - the saved image of tiles whose out-of-range contexts code the same
+       bytes in C0 and C1, so that only the saved words show whether a word
+       outside the clamped contexts was written
+   * - ``+test=core_reset``
+     - errors
+     - ``ERRORS`` read after each of 31 blocks, and cleared between them:
+       bit 3 set by each block with an out-of-range context on either lane
+       and by no other, then cleared by a core reset
+   * - ``+test=ring``
+     - errors
+     - bit 3 kept by a write of 1 to every other bit, cleared by a write of 1
+       to it, and clear after the next block that has its contexts in range
+   * - ``+test=ring_reset``
+     - errors
+     - a write of 1 to bits 0 and 3 raced against blocks that set both at
+       one edge: a binary search for the earliest block that bit 0 survives,
+       then two sweeps of five blocks one cycle apart across it. Bit 3 must
+       read as bit 0 after every trial, so a clear in the cycle that sets it
+       leaves it set, as for bits 0 to 2
+
+Each addition fails with a message of its own, which names the check:
+
+* a tile with an out-of-range context whose bytes differ from the model's
+  clamped coding fails with ``lane L tile T codes otherwise than with its
+  contexts clamped (...)``, where the parentheses give the first such block's
+  fields and place (first or last block, in a run of blocks on one clamped
+  context, in or beside a block with a reserved ``tx_size``);
+* a saved word that the model leaves as loaded but the block changed fails at
+  once with ``saved word W of lane L tile T changed, though the tile's
+  clamped contexts never use it``, and names the block whose context indexes
+  it as given. Every other saved word that differs is reported, with A0's
+  message, when the save ends;
+* ``ERRORS bit 3 is 0 after block ...``, ``ERRORS bit 3 is 1 after block
+  ..., whose contexts are in range``, ``ERRORS reads ... after a write of 1
+  to every bit but bit 3``, ``ERRORS bit 3 still set after a write of 1 to
+  it`` and ``ERRORS race: ...``.
+
+The model's cases ``image`` and ``errors`` are built so that C0 and C1 code
+the same bytes, since otherwise the bytes would fail first on C0 and hide the
+saved-image and register checks. The generator checks this with its switch,
+and checks that every tile of the other four cases codes other bytes with
+its contexts as given.
+
+``c1/bench.sh`` builds the bench with Verilator and runs it outside the
+sign-off tool, on the RTL of any design description (``BENCH_RTL``) and with
+any revision in ``ID`` (``BENCH_REVISION``). ``make -f Makefile -f c0.mk
+c1-bench-c0`` runs C1's bench on C0's RTL with C0's revision. There the
+eight runs with additions fail, each with its own check's message, and the
+four others pass. The faults check of ``signoff/esker_ec_c1.toml`` plants
+five faults in C1's change, each caught by one run with its own line
+(``runs/c1_function.rst``).
