@@ -294,15 +294,14 @@ lines are in ``runs/clock_slews.rst``. It is part of the project checks of
 C1
 --
 
-C1 runs the locked bench with its own additions, which ``c1/tb.patch``
-makes in a copy (``make -f Makefile -f c0.mk c1-tb`` writes
-``build/c1/tb/esker_ec_tb.sv``). The copy expects ``ID`` bits 15:0 from the
-define ``ESKER_EC_REVISION``, which C1's design description sets to 2, and
-reads C1's cases from ``tests/cases/c1/``, which the model writes with
-out-of-range contexts clamped (``make -f Makefile -f c0.mk c1-cases``,
-``model/README.rst``). The sign-off tool allows twelve runs, so each addition
-goes at the end of the run that shares its subject, and the other four runs
-are A0's.
+C1 runs the locked bench with its own additions, which ``c1/tb.patch`` makes
+in a copy (``make c1-tb`` writes ``build/c1/tb/esker_ec_tb.sv``). The copy
+expects ``ID`` bits 15:0 from the define ``ESKER_EC_REVISION``, which C1's
+design description sets to 2, and reads C1's cases from ``tests/cases/c1/``,
+which the model writes with out-of-range contexts clamped (``make
+c1-cases``, ``model/README.rst``). The sign-off tool allows twelve runs, so
+each addition goes at the end of the run that shares its subject, and the
+other four runs are A0's.
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +376,8 @@ its contexts as given.
 
 ``c1/bench.sh`` builds the bench with Verilator and runs it outside the
 sign-off tool, on the RTL of any design description (``BENCH_RTL``) and with
-any revision in ``ID`` (``BENCH_REVISION``). ``make -f Makefile -f c0.mk
-c1-bench-c0`` runs C1's bench on C0's RTL with C0's revision. There the
-eight runs with additions fail, each with its own check's message, and the
-four others pass. The faults check of ``signoff/esker_ec_c1.toml`` plants
-five faults in C1's change, each caught by one run with its own line
-(``runs/c1_function.rst``).
+any revision in ``ID`` (``BENCH_REVISION``). ``make c1-bench-c0`` runs C1's
+bench on C0's RTL with C0's revision. There the eight runs with additions
+fail, each with its own check's message, and the four others pass. The
+faults check of ``signoff/esker_ec_c1.toml`` plants five faults in C1's
+change, each caught by one run with its own line (``runs/c1_function.rst``).
