@@ -145,7 +145,6 @@ c1-bench-c0: c1-rtl c1-tb
 	  c1/bench.sh $(C1_DIR)/design.json
 
 # C1's sign-off function checks and planted faults on its RTL
-C1_CONFIG := signoff/esker_ec_c1.toml
 c1-function: c1-rtl c1-tb b0-constraints
 	signoff run $(C1_CONFIG) --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c1_function

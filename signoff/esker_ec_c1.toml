@@ -6,11 +6,19 @@ patience = 4
 
 [vars]
 results = "build/flow/results/asap7/esker_ec/c1_eco"
+c0 = "build/flow/results/asap7/esker_ec/c0_eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
+
+# C1 is a metal-only change on C0's final database
+[frozen]
+start = "$c0/6_final.odb"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "C1 changes only the wiring of M1 to M4 and the vias between them on C0's final database, so every cell, fill cell and clock tree cell stays in place and the masks of M5 to M9 and of the vias above M4 are C0's; ports, pins, pin order and outline are C0's, which are A0's"
 
 # Power on the workload at TT, as C0's
 [[goal]]
