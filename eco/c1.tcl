@@ -76,7 +76,8 @@ proc output_pin {inst} {
 # Resolve the sources
 # Each source is the net on a driver pin of C0. The loads of every source
 # that a move empties are taken now, before the patch adds its own. A scan
-# input stays, so that the chain still shifts the register's own value.
+# input and the register's own hold loop stay, so that the register keeps
+# and shifts its own value.
 set source_nets [dict create]
 set source_points [dict create]
 foreach {name pin} $sources {
@@ -99,16 +100,67 @@ foreach {name pin} $sources {
   dict set source_nets $name [$iterm getNet]
   dict set source_points $name [pin_point $iterm]
 }
+# Collect the gates that feed a register's D within a few levels
+# A register with an enable holds its value through a loop from its output
+# back to its D, and that loop must keep reading the register itself.
+proc hold_loop {register} {
+  set cone [dict create]
+  set nets [list [[$register findITerm D] getNet]]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net == "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver == "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cone
+}
+
 set moved_pins [dict create]
 foreach {what target} $moves {
   lassign $what kind first second
   switch $kind {
     loads {
       set net [dict get $source_nets $first]
+      set register [[$net getFirstOutput] getInst]
+      set loop [hold_loop $register]
       set pins {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-          lappend pins $iterm
+      set nets [list $net]
+      while {$nets != {}} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {![dict exists $loop [$inst getName]]} {
+            lappend pins $iterm
+            continue
+          }
+
+          # Follow a repeater that also feeds the hold loop to its readers
+          if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets [[output_pin $inst] getNet]
+            puts "C1 patch: $first passes [$inst getName], shared with [$register getName]'s hold loop"
+          } else {
+            puts "C1 patch: [$inst getName]/[[$iterm getMTerm] getName] stays on $first, in [$register getName]'s hold loop"
+          }
         }
       }
       if {$pins == {}} {
