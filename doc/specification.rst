@@ -1358,6 +1358,38 @@ the two new registers are spare cells near their loads, and equivalence
 against C1's synthesized netlist proves the result. The revision cells of
 bits 0 and 1 change their straps.
 
+.. list-table:: C1's patch
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Part
+     - Logic
+   * - Clamped contexts
+     - ``skip_ctx`` bits 0 and 1 are forced low when bits 3 and 2 are both
+       set (NOR2 and INV each), and ``dc_sign_ctx`` bit 0 when bit 1 is set
+       (INV and NAND2). Each drives the readers of its descriptor register,
+       which keeps its own hold loop and its scan input on the raw value.
+   * - Error event
+     - A spare flop renamed ``u_input.error_event[2]``, loaded with the
+       qualifier of bits 0 and 1 and either out-of-range test, outside the
+       input stage's reset (six gates).
+   * - ``ERRORS`` bit 3
+     - A spare flop renamed ``u_regs.errors[3]``, set by the event, cleared
+       by a write of 1 to bit 3 of ``ERRORS`` and by the register reset
+       (three gates).
+   * - Read data bit 3
+     - Bit 3 of ``ERRORS`` is ORed into the read data register's D when the
+       access reads address 0x06 (five gates).
+
+The patch is ``eco/c1_patch.tcl``, and ``eco/c1.tcl`` builds it on the
+database from the nearest free spares of each type. The patched nets are
+the new ones and every existing net that gains or loses a pin. Their wires
+are taken up, and ``eco/c1_route.tcl`` routes them on M2 to M4 in a session
+of their own, read from the DEF, in which every other net is a special net
+with its wires as fixed shapes. Their new wiring is spliced into the
+patched DEF (``eco/c1_splice.py``), which becomes C1's database. The router
+therefore moves no other wire, and M5 to M9 and the vias above M4 are C0's.
+
 Budgets
 -------
 
