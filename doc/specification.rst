@@ -1371,8 +1371,8 @@ bits 0 and 1 change their straps.
        which keeps its own hold loop and its scan input on the raw value.
    * - Error event
      - A spare flop renamed ``u_input.error_event[2]``, loaded with the
-       qualifier of bits 0 and 1 and either out-of-range test, outside the
-       input stage's reset (six gates).
+       qualifier of bits 0 and 1 and either out-of-range test, and held
+       at 0 while the input stage is in reset (six gates).
    * - ``ERRORS`` bit 3
      - A spare flop renamed ``u_regs.errors[3]``, set by the event, cleared
        by a write of 1 to bit 3 of ``ERRORS`` and by the register reset
