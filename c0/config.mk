@@ -21,5 +21,8 @@ export ESKER_MACRO_GATE = ICGx1_ASAP7_75t_L
 export ESKER_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Floorplan
-# A0's floorplan script with A0's die and core
+# A0's floorplan script with A0's die and core. The hook also keeps the tie
+# cells of ID bits 15:0, a pair a bit, through the tie fanout repair.
 export FOOTPRINT_TCL = $(PROJECT_DIR)/c0/floorplan.tcl
+export ESKER_REVISION_CELLS = 32
+

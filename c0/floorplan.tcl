@@ -42,3 +42,20 @@ set die [lmap side {xMin yMin xMax yMax} {[$block getDieArea] $side}]
 if {$die ne $a0_die} {
   utl::error FLW 991 "C0's die $die differs from A0's $a0_die."
 }
+
+# Keep the revision cells through the tie repair
+# The tie fanout repair that follows would replace the loaded cell of each
+# pair with a tie cell of its own beside the load, which no metal change
+# could then reach from the other cell.
+set revision_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_regs\.u_revision\[\d+\]\.} [string map {\\ {}} [$inst getName]]]
+      && [regexp {^TIE(HI|LO)x1_} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend revision_cells $inst
+  }
+}
+if {[llength $revision_cells] != $::env(ESKER_REVISION_CELLS)} {
+  utl::error FLW 994 "Found [llength $revision_cells] revision cells, where the RTL gives $::env(ESKER_REVISION_CELLS)."
+}
+puts "Floorplan: [llength $revision_cells] revision cells marked dont_touch"
