@@ -26,3 +26,8 @@ export ESKER_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export FOOTPRINT_TCL = $(PROJECT_DIR)/c0/floorplan.tcl
 export ESKER_REVISION_CELLS = 32
 
+# Placement
+# Spare islands are built after global placement and join the scan chains,
+# which the hook stitches then, and are fixed after detailed placement.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/c0/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/c0/fix_spares.tcl

@@ -235,7 +235,10 @@ foreach entry $::macro_gates {
 }
 
 # Complete the tree and repair as A0 does
-# A0's hook finds no macro pin to hang, since the gates carry them.
+# A0's hook finds no macro pin to hang, since the gates carry them. Its
+# global connections skip the dont_touch spares, whose supplies are already
+# connected, with a warning for each.
+suppress_message ODB 383
 source [file join [file dirname [info script]] .. flow post_cts.tcl]
 
 # Report each macro pin's clock against its nearest register's
@@ -259,3 +262,20 @@ foreach pair $::macro_neighbours {
   puts [format "Clock: %-52s %7.1f ps latest, %+6.1f ps on its register; %7.1f ps earliest, %+6.1f ps" \
     [string map {\\ {}} $macro_pin] [clock_arrival $macro_pin max] $late [clock_arrival $macro_pin min] $early]
 }
+
+# Keep the spare flops as built
+# They are sinks of the tree, which the tree builder may not reach at a
+# dont_touch register, so they are marked only now.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R" || $clock eq "NULL" || [$clock getSigType] ne "CLOCK"} {
+      utl::error FLW 995 "Spare flop [$inst getName] is a [[$inst getMaster] getName] clocked by\
+        [expr {$clock eq "NULL" ? "nothing" : [$clock getName]}]."
+    }
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Spares: $spare_flops spare flops on clock tree nets marked dont_touch"
