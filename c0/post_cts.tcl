@@ -234,6 +234,57 @@ foreach entry $::macro_gates {
   incr index
 }
 
+# Give far spare flops a clock buffer of their own
+# The register tree has no leaves among the CDF banks, whose registers are
+# all behind the lane gates, and the tree builder put the spare flops of
+# four gaps between banks on one leaf, whose route went round the banks and
+# reached 108 ps at SS after global routing. The flops of an island more
+# than 20 um from their leaf buffer get a buffer beside the island, fed from
+# the net above that leaf, so that they are clocked about when the leaf is.
+# A leaf left without loads goes with its buffer.
+set spare_reach [ord::microns_to_dbu 20.0]
+set spare_master [[ord::get_db] findMaster $::env(ESKER_CLOCK_REPEATER)]
+set far_islands [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> island] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]] && [pin_distance $driver $clock_pin] > $spare_reach} {
+    dict lappend far_islands $island $clock_pin
+  }
+}
+dict for {island clock_pins} $far_islands {
+  set leaf [[lindex $clock_pins 0] getNet]
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $spare_master "clkbuf_spare_$island"]
+  set net [odb::dbNet_create $block "clknet_spare_$island"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach clock_pin $clock_pins {
+    lassign [$clock_pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $clock_pins]}] [expr {$sum_y / [llength $clock_pins] + [ord::microns_to_dbu 1.0]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock: clkbuf_spare_%s drives %d spare flops of island %s, fed from %s above %s" $island \
+    [llength $clock_pins] $island [$feed getName] [$leaf_buffer getName]]
+  if {![llength [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    puts "Clock: [$leaf_buffer getName] left without loads and removed"
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf
+  }
+}
+puts "Clock: [dict size $far_islands] spare islands given a clock buffer of their own"
+
 # Complete the tree and repair as A0 does
 # A0's hook finds no macro pin to hang, since the gates carry them. Its
 # global connections skip the dont_touch spares, whose supplies are already

@@ -81,7 +81,8 @@ puts [format "Revision: %d pairs, field 0x%04x" [dict size $pairs] $field]
 
 # Collect the placed logic cells by bin, and the areas islands keep out of
 # Bins are 20 um wide and a quarter of the core high. The areas are the
-# macros with their halos and the blockages at the CDF pin channel mouths.
+# macros with their halos, the CDF pin channels and the blockages at their
+# mouths.
 set bin_width [expr {20 * $dbu}]
 set bin_rows 4
 set bin_height [expr {double([$core dy]) / $bin_rows}]
@@ -90,11 +91,13 @@ set logic {}
 set logic_names {}
 set bins [dict create]
 set blocked {}
+set macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set box [$inst getBBox]
     set halo [$inst getHalo]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend blocked [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
       [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
     continue
@@ -113,6 +116,25 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Keep islands out of the pin channels between facing banks as well
+# Between the halos a channel leaves a strip barely wider than an island,
+# and an island there took the bank input wires' tracks: the leaf clock net
+# of its flops went round the banks on M2 and reached 71 ps at SS after
+# global routing. The bank clock gates and hold cells deep in a channel are
+# left up to about 23 um from an island.
+set channel [expr {round(($::env(CDF_CHANNEL_WIDTH) + 2 * [ord::dbu_to_microns $site_width]) * $dbu)}]
+foreach left $macro_boxes {
+  foreach right $macro_boxes {
+    lassign $left left_x0 left_y0 left_x1 left_y1
+    lassign $right right_x0 right_y0 right_x1 right_y1
+    set bottom [expr {max($left_y0, $right_y0)}]
+    set top [expr {min($left_y1, $right_y1)}]
+    if {$right_x0 > $left_x1 && $right_x0 - $left_x1 <= $channel && $top > $bottom} {
+      lappend blocked [list $left_x1 $bottom $right_x0 $top]
+    }
+  }
 }
 
 # Place the islands' points in each bin
@@ -207,9 +229,9 @@ foreach cell $layout {
 set half_width [expr {[tcl::mathfunc::max {*}$row_widths] / 2 + $site_width}]
 set half_height [expr {$island_rows * $row_height / 2 + $row_height}]
 
-# Move points out of macro halos and channel mouth blockages
-# Each blocked area grows by half an island, and a point inside one goes to
-# the nearest point outside every such area, inside the core.
+# Move points out of the keep-out areas
+# Each area grows by half an island, and a point inside one goes to the
+# nearest point outside every such area, inside the core.
 set keep_out [lmap box $blocked {
   lassign $box x0 y0 x1 y1
   list [expr {$x0 - $half_width}] [expr {$y0 - $half_height}] [expr {$x1 + $half_width}] [expr {$y1 + $half_height}]
@@ -263,6 +285,21 @@ proc free_point {x y keep_out bounds} {
     set frontier $next
   }
   utl::error FLW 962 [format "No free point for a spare island near (%.1f, %.1f um)." [microns $x] [microns $y]]
+}
+
+set moved 0
+set index 0
+foreach point $points {
+  lassign $point point_x point_y
+  lassign [free_point $point_x $point_y $keep_out $bounds] x y
+  set shift [expr {abs($x - $point_x) + abs($y - $point_y)}]
+  if {$shift > 0} {
+    incr moved
+    lset points $index [lreplace $point 0 1 $x $y]
+    puts [format "Spares: island %d moved %.1f um out of a keep-out area to (%.1f, %.1f um)" \
+      $index [microns $shift] [microns $x] [microns $y]]
+  }
+  incr index
 }
 
 # Draw far islands toward the cells that they serve
@@ -363,17 +400,9 @@ while {[llength [$scan_enable getITerms]] == 1} {
 set islands {}
 set kept {}
 set kept_nets {}
-set moved 0
 set island 0
 foreach entry $points {
-  lassign $entry point_x point_y key members
-  lassign [free_point $point_x $point_y $keep_out $bounds] x y
-  set shift [expr {abs($x - $point_x) + abs($y - $point_y)}]
-  if {$shift > 0} {
-    incr moved
-    puts [format "Spares: island %d moved %.1f um out of a halo or blockage to (%.1f, %.1f um)" \
-      $island [microns $shift] [microns $x] [microns $y]]
-  }
+  lassign $entry x y key members
   set first_row [expr {round(double($y - [$core yMin]) / $row_height - $island_rows / 2.0)}]
   set tie_net [odb::dbNet_create $block "spare_${island}_low"]
   foreach cell $placed {
