@@ -48,7 +48,9 @@ c0-gds: c0-place
 
 # C0 timing ECO on the routed database
 # As A0's: the sign-off command's slack check extracts the routed database,
-# and flow/eco.tcl repairs on those parasitics in the c0_eco variant.
+# and flow/eco.tcl repairs on those parasitics in the c0_eco variant. It
+# repairs a copy with the spare flops released, since hold repair buffers
+# scan inputs, and the final report marks them again.
 C0_CONFIG := signoff/esker_ec_c0.toml
 C0_ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/c0_eco
 C0_PRE_ECO_OUT := $(BUILD)/signoff/c0_pre_eco

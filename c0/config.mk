@@ -31,3 +31,13 @@ export ESKER_REVISION_CELLS = 32
 # which the hook stitches then, and are fixed after detailed placement.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/c0/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/c0/fix_spares.tcl
+
+# Global route
+# Timing repair after global routing buffers scan inputs, which a dont_touch
+# flop refuses, so the hooks release the spare flops for it and mark them
+# again after.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/c0/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/c0/post_grt.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/c0/final_report.tcl

@@ -317,16 +317,5 @@ foreach pair $::macro_neighbours {
 # Keep the spare flops as built
 # They are sinks of the tree, which the tree builder may not reach at a
 # dont_touch register, so they are marked only now.
-set spare_flops 0
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-    set clock [[$inst findITerm CLK] getNet]
-    if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R" || $clock eq "NULL" || [$clock getSigType] ne "CLOCK"} {
-      utl::error FLW 995 "Spare flop [$inst getName] is a [[$inst getMaster] getName] clocked by\
-        [expr {$clock eq "NULL" ? "nothing" : [$clock getName]}]."
-    }
-    $inst setDoNotTouch 1
-    incr spare_flops
-  }
-}
-puts "Spares: $spare_flops spare flops on clock tree nets marked dont_touch"
+source [file join [file dirname [file normalize [info script]]] spare_flops.tcl]
+puts "Spares: [keep_spare_flops $block] spare flops on clock tree nets marked dont_touch"
