@@ -62,7 +62,9 @@ c0-eco: c0-gds
 	mkdir -p $(C0_ECO_RESULTS)
 	cp $(C0_RESULTS)/1_2_yosys.v $(C0_RESULTS)/1_synth.odb $(C0_RESULTS)/5_route.sdc $(C0_ECO_RESULTS)/
 	cp $(C0_RESULTS)/5_route.sdc $(C0_ECO_RESULTS)/6_1_fill.sdc
-	ESKER_ECO_ODB=$(C0_RESULTS)/6_final.odb ESKER_ECO_SDC=$(C0_RESULTS)/6_final.sdc \
+	ESKER_RELEASE_ODB=$(C0_RESULTS)/6_final.odb ESKER_RELEASED_ODB=$(C0_ECO_RESULTS)/6_eco_start.odb \
+		openroad -exit -no_init -threads 1 c0/release_spares.tcl
+	ESKER_ECO_ODB=$(C0_ECO_RESULTS)/6_eco_start.odb ESKER_ECO_SDC=$(C0_RESULTS)/6_final.sdc \
 	ESKER_ECO_SPEF_SLOW=$(abspath $(C0_PRE_ECO_OUT))/parasitics/SS.spef \
 	ESKER_ECO_SPEF_FAST=$(abspath $(C0_PRE_ECO_OUT))/parasitics/FF.spef \
 		$(C0_ORFS) FLOW_VARIANT=c0_eco NUM_CORES=$(ROUTE_CORES) run \
@@ -126,11 +128,11 @@ c0-ci: c0-rtl b0-constraints
 .PHONY: c0-rtl c0-synth c0-floorplan c0-place c0-cts c0-grt c0-gds c0-eco signoff-c0 signoff-c0-run \
 	c0-project-checks c0-function c0-gate-check c0-ci
 
-# C0's placement by unit, as A0's unit picture
+# C0's placement by unit, as A0's unit picture, with the spare islands marked
 c0-unit-picture:
 	UNIT_ODB=$(abspath $(C0_FINAL_ODB)) UNIT_SPEF=$(abspath $(C0_SIGNOFF_OUT))/parasitics/SS.spef \
 	UNIT_DIR=$(abspath $(BUILD))/units_c0 \
-	  $(C0_ORFS) FLOW_VARIANT=c0_eco run RUN_SCRIPT=$(abspath flow/unit_picture.tcl) RUN_LOG_NAME_STEM=unit_picture
+	  $(C0_ORFS) FLOW_VARIANT=c0_eco run RUN_SCRIPT=$(abspath c0/unit_picture.tcl) RUN_LOG_NAME_STEM=unit_picture
 	cp $(BUILD)/units_c0/placement_units_small.png runs/c0_placement_units.png
 .PHONY: c0-unit-picture
 
