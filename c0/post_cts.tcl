@@ -237,7 +237,7 @@ foreach entry $::macro_gates {
 # Give far spare flops a clock buffer of their own
 # The register tree has no leaves among the CDF banks, whose registers are
 # all behind the lane gates, and the tree builder put the spare flops of
-# four gaps between banks on one leaf, whose route went round the banks and
+# three gaps between banks on one leaf, whose route went round the banks and
 # reached 108 ps at SS after global routing. The flops of an island more
 # than 20 um from their leaf buffer get a buffer beside the island, fed from
 # the net above that leaf, so that they are clocked about when the leaf is.

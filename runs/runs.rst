@@ -348,3 +348,6 @@ Records
 * ``release_2_0.rst``: the clean ``make signoff`` and ``make signoff-c0``
   runs of release 2.0 under the release bars, with the figures of all
   three revisions.
+* ``c0_spares.rst``: C0 rebuilt with the revision field and the spare
+  islands, where the islands stand, how their flops are clocked and kept
+  through repair, and its sign-off against release 2.0's C0.
