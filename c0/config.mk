@@ -21,5 +21,23 @@ export ESKER_MACRO_GATE = ICGx1_ASAP7_75t_L
 export ESKER_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Floorplan
-# A0's floorplan script with A0's die and core
+# A0's floorplan script with A0's die and core. The hook also keeps the tie
+# cells of ID bits 15:0, a pair a bit, through the tie fanout repair.
 export FOOTPRINT_TCL = $(PROJECT_DIR)/c0/floorplan.tcl
+export ESKER_REVISION_CELLS = 32
+
+# Placement
+# Spare islands are built after global placement and join the scan chains,
+# which the hook stitches then, and are fixed after detailed placement.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/c0/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/c0/fix_spares.tcl
+
+# Global route
+# Timing repair after global routing buffers scan inputs, which a dont_touch
+# flop refuses, so the hooks release the spare flops for it and mark them
+# again after.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/c0/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/c0/post_grt.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/c0/final_report.tcl
