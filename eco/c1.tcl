@@ -243,24 +243,46 @@ proc target_point {inputs output_name} {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+# Take the point of a source or of a cell already placed
+proc near_point {name} {
+  if {[lindex $name 0] eq "between"} {
+    lassign $name - from to fraction
+    lassign [near_point $from] x0 y0
+    lassign [near_point $to] x1 y1
+    return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+  }
+  if {[dict exists $::source_points $name]} {
+    return [dict get $::source_points $name]
+  }
+  if {[dict exists $::cell_points $name]} {
+    return [dict get $::cell_points $name]
+  }
+  utl::error FLW 985 "C1 patch: $name is not placed before the cells near it."
+}
+
 # Choose a spare for each new cell
 # Registers first, each near the source that its entry names, then gates in
-# their order in the patch, each at the mean of the points that it connects
-# that are already known.
+# their order in the patch, each near the source or cell that its entry
+# names, or else at the mean of the points that it connects that are
+# already known.
 set cell_points [dict create]
 set cell_insts [dict create]
 set signal_nets $source_nets
 foreach {name register} $registers {
   lassign $register register_name data near
-  lassign [dict get $source_points $near] x y
+  lassign [near_point $near] x y
   set inst [take_spare SDFHx1_ASAP7_75t_R $x $y]
   dict set cell_insts $name $inst
   dict set cell_points ${name}_n [$inst getLocation]
   dict set signal_nets ${name}_n [[output_pin $inst] getNet]
 }
 foreach {name gate} $gates {
-  lassign $gate master pins
-  lassign [target_point [dict values $pins] $name] x y
+  lassign $gate master pins near
+  if {$near ne ""} {
+    lassign [near_point $near] x y
+  } else {
+    lassign [target_point [dict values $pins] $name] x y
+  }
   set inst [take_spare $master $x $y]
   dict set cell_insts $name $inst
   dict set cell_points $name [$inst getLocation]
@@ -284,7 +306,7 @@ foreach {name register} $registers {
 
 # Wire the gates
 foreach {name gate} $gates {
-  lassign $gate master pins
+  lassign $gate master pins near
   set inst [dict get $cell_insts $name]
   foreach iterm [$inst getITerms] {
     set pin_name [[$iterm getMTerm] getName]

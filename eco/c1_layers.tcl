@@ -59,7 +59,8 @@ foreach key $keys {
   set old [expr {[dict exists $before $key] ? [dict get $before $key] : 0}]
   set new [expr {[dict exists $after $key] ? [dict get $after $key] : 0}]
   if {$unit eq "um"} {
-    set line [format "%s\t%s\t%.3f\t%.3f\t%+.3f" $layer $unit $old $new [expr {$new - $old}]]
+    set change [expr {abs($new - $old) < 0.0005 ? 0.0 : $new - $old}]
+    set line [format "%s\t%s\t%.3f\t%.3f\t%+.3f" $layer $unit $old $new $change]
   } else {
     set line [format "%s\t%s\t%d\t%d\t%+d" $layer $unit $old $new [expr {$new - $old}]]
   }

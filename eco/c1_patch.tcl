@@ -26,13 +26,19 @@ set sources {
 
 # Registers from spare flops
 # Each takes the name of C1's register, its D from the named signal, and is
-# placed near the source named last. Its output is <name>_n.
+# placed near the source named last. Its output is <name>_n. The event
+# register stands by the descriptor register, 55 um west of the first beat
+# qualifier and 160 um west of the registers. Its output goes east through
+# four BUFx4 about 40 um apart, since one repeater left 285 ps of transition
+# at the far end.
 set registers {
-  error_event {{u_input.error_event\[2\]$_SDFF_PP0_} event_next first_taken}
+  error_event {{u_input.error_event\[2\]$_SDFF_PP0_} event_next skip3_n}
   error_bit   {{u_regs.errors\[3\]$_SDFF_PP0_} error_bit_next write_errors_n}
 }
 
 # Gates from spares, each with its output net named after it
+# A gate with a third field is placed near that source or cell, and the
+# others at the mean of what they connect.
 set gates {
   skip_high         {NOR2x1_ASAP7_75t_R  {A skip3_n B skip2_n}}
   skip0_low         {NOR2x1_ASAP7_75t_R  {A skip0_n B skip_high}}
@@ -45,11 +51,15 @@ set gates {
   skip_range_n      {NAND2x1_ASAP7_75t_R {A skip_high B skip_low_any}}
   sign_range        {NOR2x1_ASAP7_75t_R  {A sign0_n B sign1_n}}
   sign_range_n      {INVx1_ASAP7_75t_R   {A sign_range}}
-  event_hold        {NAND2x1_ASAP7_75t_R {A input_reset_n B first_taken}}
-  event_next        {AOI21x1_ASAP7_75t_R {A1 skip_range_n A2 sign_range_n B event_hold}}
+  event_hold        {NAND2x1_ASAP7_75t_R {A input_reset_n B first_taken} input_reset_n}
+  event_next        {AOI21x1_ASAP7_75t_R {A1 skip_range_n A2 sign_range_n B event_hold} error_event_n}
+  error_event_far_n {BUFx4_ASAP7_75t_R   {A error_event_n} error_event_n}
+  error_event_q1_n  {BUFx4_ASAP7_75t_R   {A error_event_far_n} {between error_event_n error_bit_n 0.25}}
+  error_event_q2_n  {BUFx4_ASAP7_75t_R   {A error_event_q1_n} {between error_event_n error_bit_n 0.5}}
+  error_event_q3_n  {BUFx4_ASAP7_75t_R   {A error_event_q2_n} {between error_event_n error_bit_n 0.75}}
   error_bit_q       {INVx1_ASAP7_75t_R   {A error_bit_n}}
   error_bit_kept_n  {OAI21x1_ASAP7_75t_R {A1 wdata3_n A2 write_errors_n B error_bit_q}}
-  error_bit_next    {AOI21x1_ASAP7_75t_R {A1 error_bit_kept_n A2 error_event_n B regs_reset}}
+  error_bit_next    {AOI21x1_ASAP7_75t_R {A1 error_bit_kept_n A2 error_event_q3_n B regs_reset} error_bit_n}
   addr_high         {NOR2x1_ASAP7_75t_R  {A addr2_n B addr1_n}}
   addr_errors_n     {NAND2x1_ASAP7_75t_R {A addr_high B addr0_n}}
   read_errors       {NOR2x1_ASAP7_75t_R  {A read_other B addr_errors_n}}
