@@ -313,6 +313,38 @@ A dash marks a figure that the run did not reach.
      - 0
      - 0 (router), DRC check passes
      - clock nets within 48.2 ps at SS, 77.7 mW
+   * - ``c0_spares``, C0 with 83 spare islands and the revision field, working build at ``a818a3e``
+     - SIGNOFF PASS under ``--record`` (30 checks), project checks pass
+     - +14.7
+     - 0
+     - +5.1 (10 ps uncertainty)
+     - 0
+     - 0 (router), DRC check passes
+     - 1,992 spares, 215.4 um2 (2.76% of cell area); clock nets within 75.2 ps at SS, 78.10 mW
+   * - ``make signoff`` in a clean clone of ``8ae4aac``, A0 and B0
+     - A0: SIGNOFF PASS under ``--release`` (30 checks), project checks pass, final DEF ``a4295df2`` as in 2.0; B0: third ECO round killed by the kernel at 22.3 GB beside other runs, ``make signoff: A0 and B0 FAIL`` in 2 h 46 min
+     - +0.4 (A0)
+     - 0
+     - +2.0 (A0)
+     - 0
+     - 0 (router)
+     - B0 not reached
+   * - ``c1_eco`` round 3, on ``c0_spares``'s final database
+     - equiv, frozen, slack, electrical and clocks pass; routing fails on 5 corner spacing markers
+     - +14.7
+     - 0
+     - +5.1
+     - -
+     - 5 (sign-off routing), 0 (router)
+     - 28 spares used, 55 nets rerouted on M2 to M4, M5 to M9 unchanged
+   * - ``c1_function``, C1's RTL and bench
+     - lock, design, bench, coverage and mutants pass; 5 of 5 planted faults caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 99.01% lines, 99.39% branches, mutants 28 of 30
 
 Records
 -------
@@ -351,3 +383,7 @@ Records
 * ``c0_spares.rst``: C0 rebuilt with the revision field and the spare
   islands, where the islands stand, how their flops are clocked and kept
   through repair, and its sign-off against release 2.0's C0.
+* ``c1_function.rst``: C1's model switch, cases and bench, the failure of
+  each new check on C0, its sign-off function checks and planted faults.
+* ``c1_eco.rst``: the trials of C1's metal-only patch on C0's spare build,
+  round by round, with the wiring by layer.
