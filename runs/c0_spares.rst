@@ -375,6 +375,12 @@ Seven of C0's 17 rows changed (cell area, power, slacks, synthesized
 cells, timed endpoints, wire length), and A0's and B0's rows are
 unchanged.
 
+A plain sign-off run on the same build against the committed rows then
+passed the record too::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS esker_ec_c0: 31 passed; not applicable: antenna, rebuilt, levels
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
