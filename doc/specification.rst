@@ -1313,12 +1313,16 @@ core is divided into bins of 20 um by a quarter of its height. Each bin gets
 one island for every 1,000 placed cells that it holds, rounded up, and no
 island if it holds fewer than 100. An island stands at the centroid of its
 bin's cells, or at points spread across the bin when it has several. A point
-inside a macro's halo or a soft blockage of a CDF pin channel is moved to
-the nearest free point outside, since those mouths are kept for the macro
-inputs' wires and hold cells. Detailed placement then legalizes the islands
+inside a macro's halo, a CDF pin channel or the soft blockage at its mouth
+is moved to the nearest free point outside, since the channels are kept
+for the macro inputs' wires, hold cells and the clock leaves that serve
+them. Detailed placement then legalizes the islands
 with every other cell, and C0's post-detailed-placement hook fixes them.
 Every placed register and gate should have an island within about 20 um
-of it, and the hook reports the farthest.
+of it, and the hook reports the farthest. The cells deep in the CDF pin
+channels are the exception: with islands kept out of the channels they lie
+up to 23.4 um from one after global placement, and hold cells added later
+reach 29.6 um on the final database (``runs/c0_spares.rst``).
 
 Each island's TIELOx1 drives every input of its spare gates and the D input
 of its flops. Outputs are left open. The gates and tie cells are marked
@@ -1328,7 +1332,12 @@ chains are stitched, with SE on ``scan_en``. They join chains 0 to 10 by
 location, like every other core flop, and the scan shift simulation counts
 them. They are sinks of the clock tree and are marked ``dont_touch`` only
 after it is built (C0's post-clock-tree hook), because the tree builder
-stops at a flop that it may not touch. A spare flop loads 0 at every
+stops at a flop that it may not touch. An island more than 20 um from its
+leaf gets a BUFx12 of its own, fed from the net above that leaf. The hold
+repair after global routing and the timing ECO buffer scan inputs, which a
+``dont_touch`` flop refuses (RSZ-3006), so C0's hooks release the spare
+flops for each repair and mark them again after it, checking that each is
+still a fixed SDFHx1 on a clock net. A spare flop loads 0 at every
 functional edge.
 
 Revision C1
