@@ -65,6 +65,33 @@ foreach net [$block getNets] {
 }
 puts "C1 route: $held nets held as $shapes special shapes"
 
+# Keep-outs at the markers of earlier rounds
+# The router does not apply the convex-corner spacing rule between a routed
+# wire and a special wire. eco/c1_markers.tcl finds such markers in the
+# finished database; each marker's box, which spans the gap between the two
+# corners, becomes an obstruction on its layer, and the router keeps the
+# patched wires a spacing away from it. A box grown by the rule's spacing
+# (20 nm) closed the pin access of one patched net.
+set keepouts 0
+if {[info exists ::env(C1_ROUTE_BLOCKS)] && [file exists $::env(C1_ROUTE_BLOCKS)]} {
+  set tech [ord::get_db_tech]
+  set handle [open $::env(C1_ROUTE_BLOCKS)]
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name x1 y1 x2 y2
+    set layer [$tech findLayer $name]
+    if {$layer == "NULL" || ![string is integer -strict $y2]} {
+      utl::error FLW 962 "Unreadable keep-out line: $line"
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    incr keepouts
+  }
+  close $handle
+}
+puts "C1 route: $keepouts keep-outs from earlier rounds"
+
 # Route the patched nets below the held layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(C1_TOP_LAYER)
 global_route -verbose
