@@ -73,11 +73,16 @@ c0-eco: c0-gds
 
 # C0 sign-off
 # The full sign-off run under the release bars, then the project's checks on
-# C0's final database and RTL, as for A0.
+# C0's final database and RTL, as for A0; then C1, the metal-only patch on
+# C0's final database, built and signed off the same way.
 C0_SIGNOFF_OUT := $(BUILD)/signoff/esker_ec_c0
 C0_FINAL_ODB := $(C0_ECO_RESULTS)/6_final.odb
 signoff-c0: c0-eco
-	$(MAKE) --no-print-directory signoff-c0-run
+	status=0; \
+	$(MAKE) --no-print-directory signoff-c0-run || status=1; \
+	$(MAKE) --no-print-directory signoff-c1 || status=1; \
+	echo "make signoff-c0: C0 and C1 $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 signoff-c0-run:
 	test -s $(C0_FINAL_ODB)
@@ -120,10 +125,11 @@ c0-gate-check: c0-rtl
 	tests/gates_c0/run.sh
 
 # C0's checks in CI: the lock, the design description and the bench, then
-# the clock gate testbench, on C0's RTL
+# the clock gate testbench, on C0's RTL; then C1's
 c0-ci: c0-rtl b0-constraints
 	signoff run $(C0_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c0_ci
 	tests/gates_c0/run.sh
+	$(MAKE) --no-print-directory c1-ci
 
 .PHONY: c0-rtl c0-synth c0-floorplan c0-place c0-cts c0-grt c0-gds c0-eco signoff-c0 signoff-c0-run \
 	c0-project-checks c0-function c0-gate-check c0-ci

@@ -46,6 +46,7 @@ c1-gate-check: c1-rtl
 C1_ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/c1_eco
 C1_ECO_OBJECTS := $(FLOW_WORK)/objects/asap7/esker_ec/c1_eco
 C1_TOP_LAYER ?= M4
+C1_ROUTE_ROUNDS ?= 6
 c1-eco: c1-synth
 	test -s $(C0_FINAL_ODB)
 	rm -rf $(C1_ECO_RESULTS) $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/esker_ec/c1_eco)
@@ -56,15 +57,30 @@ c1-eco: c1-synth
 	C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
 		$(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
 		RUN_SCRIPT=$(abspath eco/c1.tcl) RUN_LOG_NAME_STEM=6_c1_patch
-	C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
-	C1_TOP_LAYER=$(C1_TOP_LAYER) C1_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_route_drc.rpt \
-	C1_ROUTED_DEF=$(C1_ECO_OBJECTS)/routed.def \
-		$(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
-		RUN_SCRIPT=$(abspath eco/c1_route.tcl) RUN_LOG_NAME_STEM=6_c1_route
-	python3 eco/c1_splice.py $(C1_ECO_OBJECTS)/patched.def $(C1_ECO_OBJECTS)/routed.def \
-		$(C1_ECO_OBJECTS)/patched_nets.txt $(C1_ECO_OBJECTS)/spliced.def
-	C1_SPLICED_DEF=$(C1_ECO_OBJECTS)/spliced.def \
-		$(C1_ORFS) FLOW_VARIANT=c1_eco run RUN_SCRIPT=$(abspath eco/c1_finish.tcl) RUN_LOG_NAME_STEM=6_c1_finish
+	rm -f $(C1_ECO_OBJECTS)/keepouts.txt; \
+	for round in $$(seq 1 $(C1_ROUTE_ROUNDS)); do \
+	  echo "C1 routing round $$round"; \
+	  C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
+	  C1_TOP_LAYER=$(C1_TOP_LAYER) C1_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_route_drc.rpt \
+	  C1_ROUTED_DEF=$(C1_ECO_OBJECTS)/routed.def C1_ROUTE_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt \
+	    $(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
+	    RUN_SCRIPT=$(abspath eco/c1_route.tcl) RUN_LOG_NAME_STEM=6_c1_route_$$round || exit 1; \
+	  python3 eco/c1_splice.py $(C1_ECO_OBJECTS)/patched.def $(C1_ECO_OBJECTS)/routed.def \
+	    $(C1_ECO_OBJECTS)/patched_nets.txt $(C1_ECO_OBJECTS)/spliced.def || exit 1; \
+	  C1_SPLICED_DEF=$(C1_ECO_OBJECTS)/spliced.def \
+	    $(C1_ORFS) FLOW_VARIANT=c1_eco run RUN_SCRIPT=$(abspath eco/c1_finish.tcl) \
+	    RUN_LOG_NAME_STEM=6_c1_finish_$$round || exit 1; \
+	  if C1_CHECK_ODB=$(C1_ECO_RESULTS)/6_1_fill.odb C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
+	    C1_CHECK_RPT=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_markers_$$round.rpt \
+	    C1_CHECK_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt \
+	    $(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
+	    RUN_SCRIPT=$(abspath eco/c1_markers.tcl) RUN_LOG_NAME_STEM=6_c1_markers_$$round; then \
+	    echo "C1 routing: no marker on a patched net after round $$round"; break; \
+	  fi; \
+	  if [ $$round -eq $(C1_ROUTE_ROUNDS) ]; then \
+	    echo "C1 routing: markers on patched nets after $$round rounds"; exit 1; \
+	  fi; \
+	done
 	$(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
 
 .PHONY: c1-eco
@@ -153,3 +169,25 @@ c1-faults: c1-rtl c1-tb b0-constraints
 	signoff run $(C1_CONFIG) --only faults -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c1_faults
 
 .PHONY: c1-cases c1-model-check c1-tb c1-bench c1-bench-c0 c1-function c1-faults
+
+# C1's checks in CI: the lock, the design description and C1's bench on C1's
+# RTL, the clock gate testbench on it, and the model's check of C1's switch
+c1-ci: c1-rtl c1-tb b0-constraints
+	signoff run $(C1_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c1_ci
+	$(MAKE) --no-print-directory c1-gate-check
+	$(MAKE) --no-print-directory c1-model-check
+
+.PHONY: c1-ci
+
+# C1's hand-off views, written and read back with those of A0, B0 and C0
+views: c1-views
+views-readback: c1-views-readback
+c1-views:
+	$(MAKE) --no-print-directory view-set VIEW_NAME=c1 VIEW_VARIANT=c1_eco \
+	  VIEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) VIEW_SIGNOFF=$(abspath $(C1_SIGNOFF_OUT))
+
+c1-views-readback:
+	$(MAKE) --no-print-directory readback-set VIEW_NAME=c1 VIEW_VARIANT=c1_eco \
+	  VIEW_SIGNOFF=$(abspath $(C1_SIGNOFF_OUT))
+
+.PHONY: c1-views c1-views-readback
