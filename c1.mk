@@ -92,6 +92,13 @@ c1-layers:
 	C1_LAYERS_OUT=$(abspath $(C1_LAYERS)) \
 		openroad -exit -no_init -threads 1 eco/c1_layers.tcl
 
+# Spare cells of C0 and C1 by island and type
+C1_SPARES := $(BUILD)/c1_spares.tsv
+c1-spares:
+	C1_SPARES_BEFORE=$(abspath $(C0_FINAL_ODB)) C1_SPARES_AFTER=$(abspath $(C1_FINAL_ODB)) \
+	C1_SPARES_OUT=$(abspath $(C1_SPARES)) \
+		openroad -exit -no_init -threads 1 eco/c1_spares.tcl
+
 # C1 sign-off
 # The full sign-off run, then the project's checks on C1's RTL and final
 # database, as for C0.
@@ -101,7 +108,7 @@ C1_FINAL_ODB := $(C1_ECO_RESULTS)/6_final.odb
 signoff-c1: c1-eco
 	$(MAKE) --no-print-directory signoff-c1-run
 
-signoff-c1-run:
+signoff-c1-run: c1-rtl c1-tb
 	test -s $(C1_FINAL_ODB)
 	status=0; \
 	signoff run $(C1_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(C1_SIGNOFF_OUT) || status=1; \
@@ -126,10 +133,11 @@ c1-project-checks:
 	$(MAKE) --no-print-directory clock-slews-set SLEW_NAME=c1 SLEW_ODB=$(abspath $(C1_FINAL_ODB)) \
 	  SLEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) SLEW_SIGNOFF=$(abspath $(C1_SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory c1-layers || status=1; \
+	$(MAKE) --no-print-directory c1-spares || status=1; \
 	echo "project checks c1: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
-.PHONY: c1-layers signoff-c1 signoff-c1-run c1-project-checks
+.PHONY: c1-layers c1-spares signoff-c1 signoff-c1-run c1-project-checks
 
 # C1's cases and the model's check of its switch
 c1-cases:
