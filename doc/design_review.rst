@@ -411,7 +411,8 @@ The plan for release 2.1 adds spare cells and a metal-programmable revision
 field to C0, and makes C1, a metal-only change on C0's final database that
 limits out-of-range descriptor contexts and adds ``ERRORS`` bit 3. It was
 reviewed against the project and the sign-off command's notes before work
-began (S1 to S8). R29 to R32 were found while the change was specified.
+began (S1 to S8). R29 to R32 were found while the change was specified,
+R33 while it was routed.
 
 .. list-table::
    :header-rows: 1
@@ -522,3 +523,14 @@ began (S1 to S8). R29 to R32 were found while the change was specified.
      - medium
      - Spare flops are marked ``dont_touch`` only after the tree is built.
      - C0's clock tree stage.
+   * - R33
+     - The router does not apply the convex-corner spacing rule between a
+       wire it routes and a special wire, so routing the patch with every
+       other net held as special wires left five corner-spacing markers on
+       M2 and M3 that its own session did not report.
+     - high
+     - The patch is routed in rounds; the router's rule checker on the
+       finished database turns each marker on a patched net into an
+       obstruction for the next round (specification, "Revision C1").
+     - ``make c1-eco`` (no marker on a patched net after its fourth round);
+       C1's sign-off ``routing`` check.

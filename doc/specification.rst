@@ -1399,6 +1399,17 @@ with its wires as fixed shapes. Their new wiring is spliced into the
 patched DEF (``eco/c1_splice.py``), which becomes C1's database. The router
 therefore moves no other wire, and M5 to M9 and the vias above M4 are C0's.
 
+The router does not apply the convex-corner spacing rule of M2 and M3
+between a wire that it routes and a special wire, so the held routing can
+leave corner markers that show only once every net is a regular net again.
+The routing therefore runs in rounds (up to six): after each, the router's
+rule checker runs over the patched area of the finished database
+(``eco/c1_markers.tcl``), twice on gcell grids of different pitch so that
+the markers along its windows' edges drop out, and each marker on a
+patched net becomes an obstruction on its layer, covering the gap between
+the two corners, for the next round. The make step fails when markers on
+patched nets remain after the last round.
+
 Budgets
 -------
 
