@@ -336,7 +336,7 @@ A dash marks a figure that the run did not reach.
      - +5.1
      - -
      - 5 (sign-off routing), 0 (router)
-     - 28 spares used, 55 nets rerouted on M2 to M4, M5 to M9 unchanged
+     - 27 spares used, 55 nets rerouted on M2 to M4, M5 to M9 unchanged
    * - ``c1_function``, C1's RTL and bench
      - lock, design, bench, coverage and mutants pass; 5 of 5 planted faults caught
      - -
@@ -345,6 +345,14 @@ A dash marks a figure that the run did not reach.
      - -
      - -
      - 99.01% lines, 99.39% branches, mutants 28 of 30
+   * - ``c1_eco`` round 4, routing in rounds with keep-outs, then ``--record`` at ``22a320a``
+     - SIGNOFF PASS (30 checks), figures recorded; no marker on a patched net after the fourth routing round
+     - +14.7
+     - 0
+     - +5.1
+     - 0
+     - 0 (router), routing and DRC checks pass
+     - 27 spares used, 55 nets rerouted on M2 to M4, M5 to M9 and V4 to V8 unchanged, 78.10 mW
 
 Records
 -------
