@@ -241,11 +241,13 @@ patch's address decode for bit 3 of the read data takes a new load on the
 register's QN, whose load rises from 1.27 to 4.18 fF and fanout from 2 to
 3, and its delay from 64.2 to 83.0 ps; the buffer after it adds 7.8 ps.
 The path keeps 453.2 ps. The frozen check
-lists 2 cells added and 4 removed; a comparison of the two databases'
-instance names finds only the two renamed spare flops
-(``spare_0_SDFHx1_0`` and ``spare_41_SDFHx1_0``, now
-``u_input.error_event[2]$_SDFF_PP0_`` and ``u_regs.errors[3]$_SDFF_PP0_``),
-and what the check counts as the other two removals was not examined.
+counts 2 cells added and 4 removed. Its own listings of the two databases
+(``frozen/start.txt`` and ``frozen/final.txt`` of the sign-off run) differ
+only in the two renamed spare flops (``spare_0_SDFHx1_0`` and
+``spare_41_SDFHx1_0``, now ``u_input.error_event[2]$_SDFF_PP0_`` and
+``u_regs.errors[3]$_SDFF_PP0_``, in the same places), as does a comparison
+of the instance names of the two databases; what the check counts as the
+other two removals is not known.
 
 Wiring by layer with ``make c1-layers`` (which counts each segment's full
 length, so its totals differ from the sign-off's):
