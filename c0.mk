@@ -142,4 +142,16 @@ c0-unit-picture:
 	cp $(BUILD)/units_c0/placement_units_small.png runs/c0_placement_units.png
 .PHONY: c0-unit-picture
 
+# C0's hand-off views alone, as make views and views-readback write and read
+# them back
+c0-views:
+	$(MAKE) --no-print-directory view-set VIEW_NAME=c0 VIEW_VARIANT=c0_eco \
+	  VIEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) VIEW_SIGNOFF=$(abspath $(C0_SIGNOFF_OUT))
+
+c0-views-readback:
+	$(MAKE) --no-print-directory readback-set VIEW_NAME=c0 VIEW_VARIANT=c0_eco \
+	  VIEW_SIGNOFF=$(abspath $(C0_SIGNOFF_OUT))
+
+.PHONY: c0-views c0-views-readback
+
 include c1.mk
