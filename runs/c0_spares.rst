@@ -449,10 +449,10 @@ under the 80 ps of the clock net check.
 Open
 ====
 
-* The specification marks the spare flops ``dont_touch`` once the tree is
-  built. C0 releases them inside the repair after global routing and for
-  the timing ECO, because hold repair cannot buffer a ``dont_touch``
-  flop's scan input (RSZ-3006); the specification does not say so yet.
+* C0 releases the spare flops inside the repair after global routing and
+  for the timing ECO, because hold repair cannot buffer a ``dont_touch``
+  flop's scan input (RSZ-3006); the specification says so since
+  ``ce87989`` ("Spare cells").
 * The islands keep out of the CDF pin channels, so the bank clock gates
   and hold cells deep in a channel lie up to 23.4 um from an island at
   global placement, and later hold buffers up to 29.6 um.
