@@ -74,13 +74,16 @@ c0-eco: c0-gds
 # C0 sign-off
 # The full sign-off run under the release bars, then the project's checks on
 # C0's final database and RTL, as for A0; then C1, the metal-only patch on
-# C0's final database, built and signed off the same way.
+# C0's final database, built and signed off the same way. C1's patch needs
+# only C0's final database, so it is built while C0 is signed off; each
+# target's output is printed when it ends.
 C0_SIGNOFF_OUT := $(BUILD)/signoff/esker_ec_c0
 C0_FINAL_ODB := $(C0_ECO_RESULTS)/6_final.odb
 signoff-c0: c0-eco
 	status=0; \
-	$(MAKE) --no-print-directory signoff-c0-run || status=1; \
-	$(MAKE) --no-print-directory signoff-c1 || status=1; \
+	$(MAKE) --no-print-directory c1-rtl c1-tb b0-constraints || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-c0-run c1-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-c1-run || status=1; \
 	echo "make signoff-c0: C0 and C1 $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
@@ -100,7 +103,7 @@ c0-project-checks:
 	status=0; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	$(MAKE) --no-print-directory sdc-values || status=1; \
-	XCHECK_OUT=$(BUILD)/checks/xcheck_c0 XCHECK_DESIGN=$(C0_DIR)/design.json scripts/xcheck.sh $(C0_DIR)/rtl || status=1; \
+	XCHECK_OUT=$(BUILD)/checks/xcheck_c0 XCHECK_DESIGN=$(C0_DIR)/design.json c0/xcheck.sh $(C0_DIR)/rtl || status=1; \
 	$(MAKE) --no-print-directory c0-gate-check || status=1; \
 	CHECK_ODB=$(C0_FINAL_ODB) FLOW_CONFIG=c0/config.mk \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
@@ -115,6 +118,12 @@ c0-project-checks:
 	  SLEW_SDC_DIR=$(abspath $(B0_SDC_DIR)) SLEW_SIGNOFF=$(abspath $(C0_SIGNOFF_OUT)) || status=1; \
 	echo "project checks c0: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# C0's four-state reset check on its RTL, as in its project checks
+c0-xcheck: c0-rtl
+	XCHECK_OUT=$(BUILD)/checks/xcheck_c0 XCHECK_DESIGN=$(C0_DIR)/design.json c0/xcheck.sh $(C0_DIR)/rtl
+
+.PHONY: c0-xcheck
 
 # C0's function checks on its RTL
 c0-function: c0-rtl b0-constraints

@@ -30,7 +30,7 @@ c1-synth: c1-rtl b0-constraints
 # C1's four-state reset and clock gate checks on its RTL
 c1-xcheck: c1-rtl
 	XCHECK_OUT=$(BUILD)/checks/xcheck_c1 XCHECK_DESIGN=$(C1_DIR)/design.json XCHECK_ID=45430002 \
-	  scripts/xcheck.sh $(C1_DIR)/rtl
+	  c0/xcheck.sh $(C1_DIR)/rtl
 
 c1-gate-check: c1-rtl
 	GATES_DESIGN=$(C1_DIR)/design.json GATES_OUT=$(BUILD)/gates_c1 tests/gates_c0/run.sh

@@ -1,12 +1,10 @@
 #!/usr/bin/env bash
 # Four-state reset check
 # Usage: scripts/xcheck.sh [RTL_DIR]   (from the repository root; RTL_DIR defaults to rtl, output in $XCHECK_OUT)
-# A revision with sources of its own names its design description in $XCHECK_DESIGN and its ID in $XCHECK_ID.
 
 set -u
 rtl_dir=${1:-rtl}
 out=${XCHECK_OUT:-build/checks/xcheck}
-design=${XCHECK_DESIGN:-design.json}
 cases=tests/cases/small
 failed=0
 
@@ -19,12 +17,12 @@ fail() {
 echo "xcheck: RTL from $rtl_dir, output in $out"
 mkdir -p "$out"
 sources=()
-if listing=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
+if listing=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'); then
   for file in $listing; do
-    sources+=("$rtl_dir/${file##*rtl/}")
+    sources+=("$rtl_dir/${file#rtl/}")
   done
 else
-  fail "cannot read the RTL list from $design"
+  fail "cannot read the RTL list from design.json"
 fi
 sources+=("$rtl_dir"/models/*.sv tests/xcheck/ICGx1_ASAP7_75t_R.sv tests/xcheck/esker_ec_xcheck_tb.sv)
 missing=0
@@ -80,7 +78,7 @@ while IFS= read -r line; do
     "TESTBENCH PASS" | "TESTBENCH FAIL"*) verdict=$line ;;
     *) fail "unparsed line above" ;;
   esac
-done < <(timeout 600 vvp -n "$out/xcheck.vvp" "+cases=$cases" ${XCHECK_ID:+"+id=$XCHECK_ID"} 2>&1; echo "xcheck: vvp status $?")
+done < <(timeout 600 vvp -n "$out/xcheck.vvp" "+cases=$cases" 2>&1; echo "xcheck: vvp status $?")
 
 # Judge the run
 if [ -z "$verdict" ]; then

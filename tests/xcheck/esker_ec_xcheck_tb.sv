@@ -252,9 +252,8 @@ module esker_ec_xcheck_tb;
     end
   endtask
 
-  // Case files and the ID to read
+  // Case files
   string case_dir = "tests/cases/small";
-  logic [31:0] id_value = 32'h4543_0001;
   logic [31:0] counts [9];
   logic [159:0] beats [MaxBeats];
   logic [63:0] load0 [ImageWords];
@@ -363,7 +362,6 @@ module esker_ec_xcheck_tb;
 
     // Read the case
     void'($value$plusargs("cases=%s", case_dir));
-    void'($value$plusargs("id=%h", id_value));
     foreach (counts[i]) counts[i] = 'x;
     path = {case_dir, "/counts.hex"};
     ok = readable(path);
@@ -452,7 +450,7 @@ module esker_ec_xcheck_tb;
     send_flit(1'b0, 16'h0000);
     send_flit(1'b0, 16'h0000);
     repeat (12) @(negedge ring_clk);
-    item(ring_flit_count == 3 && ring_flits[0] === 16'h0800 && {ring_flits[1], ring_flits[2]} === id_value,
+    item(ring_flit_count == 3 && ring_flits[0] === 16'h0800 && {ring_flits[1], ring_flits[2]} === 32'h4543_0001,
          $sformatf("ring read of ID answered %0d flits %04h %04h %04h", ring_flit_count,
                    ring_flits[0], ring_flits[1], ring_flits[2]));
 
