@@ -12,6 +12,11 @@
 # sends SIGHUP to a stopped process in an orphaned process group, which would
 # end a run that does not ignore it.
 #
+# The process that started first keeps running and later ones wait, in the
+# order of their start times. Process IDs are not that order: after they
+# wrap, a later process can have the lower ID, and holding the running one
+# for it let both grow to 22 GB and the kernel end one for memory.
+#
 # Usage: nohup scripts/route_hold.sh [LOG] &   (stop it with kill)
 log=${1:-/tmp/route_hold.log}
 pattern='openroad.bin.*(detail_route\.tcl|/flow/eco\.tcl|/eco/b0\.tcl|c1_route\.tcl)'
@@ -22,7 +27,10 @@ ignores_hup() {
 }
 state_of() { awk '{print $3}' "/proc/$1/stat" 2>/dev/null; }
 while true; do
-  mapfile -t pids < <(pgrep -f "$pattern" | sort -n)
+  # by start time (clock ticks since boot, field 22 of /proc/PID/stat)
+  mapfile -t pids < <(for pid in $(pgrep -f "$pattern"); do
+    start=$(awk '{print $22}' "/proc/$pid/stat" 2>/dev/null) && echo "$start $pid"
+  done | sort -n -k1,1 -k2,2 | awk '{print $2}')
   keep=""
   # a process that cannot be held runs first
   for pid in "${pids[@]}"; do
