@@ -107,7 +107,7 @@ From the three release runs' ``report.json`` and project checks:
      - 81.2
    * - Clock nets, worst at SS / TT / FF
      - 60.8 / 53.4 / 50.4
-     - 60.2 / 52.9 / 49.9
+     - not kept (see below)
      - 48.2 / 41.8 / 39.4
    * - Clock pins at TT (at most 60)
      - 44.0
@@ -137,3 +137,10 @@ From the three release runs' ``report.json`` and project checks:
 Times are in ps. ``make clock-slews`` judged 888 clock nets and 9,349 pins
 in A0 and B0 and 1,025 nets and 9,642 pins in C0, in both modes at each
 corner, with none over 80 ps.
+
+Correction: this table first gave B0's clock nets as 60.2 / 52.9 / 49.9 ps.
+Those are the figures of B0's second ECO round's database
+(``runs/clock_slews.rst``), not of the release run, whose database has the
+third round's two hold cells more; the release run's own ``clock slews``
+lines for B0 were not kept. That B0 passed ``make clock-slews`` in the
+release run stands (``project checks b0: PASS`` above).

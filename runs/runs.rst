@@ -290,7 +290,7 @@ A dash marks a figure that the run did not reach.
      - 0 (router)
      - one cell more than ``b0_2``
    * - ``b0_3``, B0's third round with the hold mend (``B0_MEND_HOLD=1``), then ``--record`` at ``9b26073``
-     - GDS, SIGNOFF PASS (29 checks), project checks pass with ``make clock-slews`` (clock pins within 60.2 / 52.9 / 49.9 ps at SS / TT / FF), 152.5 mW
+     - GDS, SIGNOFF PASS (29 checks), project checks pass with ``make clock-slews`` (its figures not kept; 60.2 / 52.9 / 49.9 ps at SS / TT / FF are those of the ``b0_2`` database), 152.5 mW
      - +10.8
      - 0
      - +3.96 (10 ps uncertainty)
