@@ -460,4 +460,18 @@ Open
   need a buffer of their own. A register tree with leaves among the CDF
   banks was not tried.
 * The clock nets' worst figure rose from 48.2 to 75.2 ps at SS, under the
-  80 ps limit.
+  80 ps limit. ``scripts/clock_net_spans.tcl`` on the tree stage's
+  database of a clean ``make signoff-c0`` at ``667e16e`` (``4_cts.odb``,
+  whose ``ring_clk`` tree has the same nets and repeaters as this build's
+  final one) shows why that net is long. The ``ring_clk`` registers lie in
+  two groups, about 190 in the ring node at x 153 to 176 um and the 23
+  ring output registers by the east edge at x 257 to 327 um, and the root
+  buffer stands at x 247 um. The builder put one of the ring node's leaves
+  (``clkbuf_leaf_2_ring_clk`` at x 159.7 um) and the repeater toward the
+  east group (``clkrep_1`` at x 269.3 um) on the same level-3 net,
+  ``clknet_3_1__leaf_ring_clk``, driven from x 213.9 um between them::
+
+     clknet_3_1__leaf_ring_clk: driver clkbuf_3_1__f_ring_clk BUFx12_ASAP7_75t_L at (213.9, 28.8); 3 loads in x 159.1 to 269.3, y 27.9 to 30.6; farthest 56.7 um, clkbuf_leaf_2_ring_clk BUFx12_ASAP7_75t_L
+
+  Why 2.0's C0 tree did not pair them is not examined: 2.0's C0 database
+  was not rebuilt for the comparison.
