@@ -461,9 +461,9 @@ Open
   banks was not tried.
 * The clock nets' worst figure rose from 48.2 to 75.2 ps at SS, under the
   80 ps limit. ``scripts/clock_net_spans.tcl`` on the tree stage's
-  database of a clean ``make signoff-c0`` at ``667e16e`` (``4_cts.odb``,
-  whose ``ring_clk`` tree has the same nets and repeaters as this build's
-  final one) shows why that net is long. The ``ring_clk`` registers lie in
+  database of a clean ``make signoff-c0`` at ``667e16e`` (``4_cts.odb``;
+  the net and repeater that this build's final check names are in it)
+  shows why that net is long. The ``ring_clk`` registers lie in
   two groups, about 190 in the ring node at x 153 to 176 um and the 23
   ring output registers by the east edge at x 257 to 327 um, and the root
   buffer stands at x 247 um. The builder put one of the ring node's leaves
