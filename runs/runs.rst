@@ -353,6 +353,14 @@ A dash marks a figure that the run did not reach.
      - 0
      - 0 (router), routing and DRC checks pass
      - 27 spares used, 55 nets rerouted on M2 to M4, M5 to M9 and V4 to V8 unchanged, 78.10 mW
+   * - ``make signoff-c0`` in a clean clone of ``667e16e``, beside ``make signoff``
+     - C0's timing ECO, ended by the kernel for memory when the route holder held the other run's ECO for it (IDs wrapped; holder fixed in ``9c3f7b2``)
+     - -0.2 (routed base, sign-off extraction)
+     - -
+     - -4.3 (routed base)
+     - -
+     - 0 (router; markers as in the working build)
+     - stages 2.5 to 3 times as long as in 2.0's runs; detailed route 65.7 min, 23.6 GB
 
 Records
 -------
@@ -395,3 +403,5 @@ Records
   each new check on C0, its sign-off function checks and planted faults.
 * ``c1_eco.rst``: the trials of C1's metal-only patch on C0's spare build,
   round by round, with the wiring by layer.
+* ``release_2_1.rst``: what ``make signoff`` reads against ``v2.0``, and
+  the clean runs toward release 2.1.

@@ -1,0 +1,140 @@
+Release 2.1 runs
+================
+
+Release 2.1's sign-off is one clean ``make signoff-c0`` that builds C0 and
+C1 and signs both off under ``--release`` with their project checks. This
+record holds what was run toward it. The release run itself has not been
+made.
+
+What make signoff reads
+-----------------------
+
+Whether A0 and B0 must be built again follows from the files that ``make
+signoff`` reads. ``scripts/recipe_closure.py signoff`` against a checkout
+of ``v2.0`` reads the make database, with ``c0.mk`` and ``c1.mk``, which
+the ``Makefile`` includes::
+
+   recipe_closure: signoff: 19 targets (b0 b0-baseline b0-classes b0-constraints b0-round bump-sources clock-slews-set eco floorplan gate-check gds place project-checks scan-sim sdc-values signoff signoff-a0-run signoff-b0-run xcheck), 46 variables, 0 differ: PASS
+
+The files that those recipes read are the ``Makefile``, ``flow/``,
+``constraints/``, ``rtl/``, ``tb/``, ``design.json``, ``eco/b0.tcl`` and
+the B0 constraint patch, the checks in ``scripts/``, the benches and cases
+under ``tests/`` that A0 and B0 use, and ``signoff/esker_ec.toml``,
+``esker_ec_b0.toml``, the limits and the bump file. ``git diff --stat
+v2.0`` at ``d2bb025`` over everything but the README, ``doc/``, ``runs/``
+and C0's and C1's own files (``c0.mk``, ``c0/``, ``c1.mk``, ``c1/``,
+``eco/c1*``, ``signoff/esker_ec_c1.toml``, ``tests/cases/c1/``,
+``tests/faults_c1/``) lists::
+
+   model/README.rst        |  49 +++++++
+   model/binarizer.py      |  23 +++-
+   model/case_files.py     |   6 +-
+   model/cases.py          |   3 +-
+   model/cases_c1.py       | 340 ++++++++++++++++++++++++++++++++++++++++++++++++
+   model/check.py          | 130 +++++++++++++++++-
+   model/generate_cases.py |  33 +++--
+   model/tile_coder.py     |  18 +--
+   scripts/clock_net_spans.tcl   (new, run by hand)
+   scripts/report_summary.py     (new, run by hand)
+   scripts/route_hold.sh         (new, run by hand)
+
+The model takes C1's clamp under a switch and generates C1's cases; no
+target of ``make signoff`` runs it (``make -n signoff`` names no
+``model`` command), and the A0 cases it wrote are unchanged (``git diff
+--stat v2.0 -- tests/cases`` lists only ``tests/cases/c1/``). Until
+``79b5342`` the four-state reset check (``scripts/xcheck.sh`` and its
+bench) had taken C0's and C1's design description and ``ID``; that
+version moved to ``c0/xcheck.sh`` with the bench change as
+``c0/xcheck_tb.patch``, and A0's check is as in ``v2.0`` again. On C0's
+RTL with C1's ``ID`` (``XCHECK_ID=45430002``) the moved check fails as it
+should::
+
+   FAIL ring read of ID answered 3 flits 0800 4543 0001
+   TESTBENCH FAIL 1 items
+   XCHECK FAIL 1 items
+
+and it passes on C0's and C1's RTL with their own values (``make
+c0-xcheck``, ``make c1-xcheck``), as A0's does on A0's (``make
+xcheck``). A0's and B0's rows of ``runs/signoff.csv`` are as in ``v2.0``;
+C0's seven renewed rows and C1's 17 are the only changes. A0 and B0
+therefore stand as signed off in release 2.0, and ``make signoff`` is not
+part of release 2.1.
+
+Clean runs at 667e16e
+---------------------
+
+One ``make signoff`` and one ``make signoff-c0`` were started side by side
+at 05:23, each in a clean clone of commit ``667e16e`` with its own empty
+build folder, at the pinned thread counts (6 for synthesis, placement and
+each sign-off run, 10 for the clock tree, routing, the timing ECOs and
+C1's patch routing), with ``scripts/route_hold.sh`` beside them. ``make
+signoff`` was started then because the four-state check had not yet
+moved.
+
+On that machine each stage took 2.5 to 3 times as long as in release
+2.0's runs (minutes; A0 this run / release 2.0, C0 this run):
+
+==================  =========  ===========  =======
+Stage               A0         A0 in 2.0    C0
+==================  =========  ===========  =======
+synthesis           3.3        1.4          3.4
+floorplan           2.2        1.1          2.7
+placement           16.1       6.2          16.0
+clock tree          6.4        2.5          7.7
+global route        11.4       4.6          16.2
+detailed route      62.3       23.0         65.7 (+33.1 held)
+final report        6.6        2.7          5.9
+==================  =========  ===========  =======
+
+The placement figures include CI's own placement, which ran beside both.
+The detailed routes peaked at 22.9 GB (A0) and 23.6 GB (C0). Their router
+markers by iteration were those of release 2.0's A0 route and of the
+working build's C0 route (``runs/release_2_0.rst``,
+``runs/c0_spares.rst``)::
+
+   A0 base route     17598  2130  1426  39  5  4  4  0
+   C0 route          18401  2315  1652  21  8  8  0
+
+``make signoff-c0`` stopped in C0's timing ECO::
+
+   bash: line 1:  1172 Killed   .../openroad -exit -no_init -threads 10 -no_splash .../flow/eco.tcl
+   make[1]: *** [Makefile:839: run] Error 137
+   make: *** [c0.mk:65: c0-eco] Error 2
+
+The kernel ended it for memory (``Out of memory: Killed process 1172
+(openroad.bin) ... anon-rss:23874812kB``). The route holder had let A0's
+ECO (process 28112, started at 07:16, running again since 08:11) go on
+alone until C0's ECO (process 1172, started at 08:21) appeared; it then
+held A0's ECO, ten minutes into its run, and let C0's run, because it kept
+the process with the lowest ID, and the IDs had wrapped between the two
+starts. With A0's held ECO still in memory, C0's grew to 23.9 GB and the
+machine's 47 GB ran out. ``scripts/route_hold.sh`` now
+orders the processes by their start times (``9c3f7b2``); a test with two
+stand-in processes (their IDs in start order) held the later one and let
+it go on when the first ended. The case of wrapped IDs was not
+reproduced.
+
+Before it stopped, C0's ECO had reported on the sign-off parasitics what
+the working build's had (``runs/c0_spares.rst``)::
+
+   ECO: before repair, on sign-off parasitics
+   worst slack max -0.2
+   worst slack min -4.3
+   ECO: after repair, changed nets on global-route estimates
+   worst slack max 15.3
+   worst slack min 5.1
+   ECO: 46 cells added, 0 removed, 1 resized, 0 moved
+   ECO: 93 nets to route again
+
+@A0_STATE@
+
+The release run
+---------------
+
+``make signoff-c0`` (``c0.mk``) since ``79b5342``: C0's flow to its final
+database, then C1's RTL and bench copies and B0's constraints, then C0's
+sign-off run with its project checks beside C1's patch (``make -k -j 2
+--output-sync=target signoff-c0-run c1-eco``), then C1's sign-off run
+with its project checks. From the stage times above, it is estimated at
+about five and a half hours alone on that machine, against about three
+hours from release 2.0's times.
