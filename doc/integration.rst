@@ -408,3 +408,42 @@ differs at the top:
   104 ps at SS, over the 80 ps that the constraints set on clock paths
   but within the sign-off limits; A0's tree, which B0 keeps, exceeds the
   same figure at 67 of its own buffer inputs (``runs/c0.rst``).
+
+The figures in this section are release 1.1's C0; release 2.0's are in the
+README's table.
+
+C0 with spares, and C1
+----------------------
+
+From release 2.1, C0 carries 83 islands of spare cells (1,992 cells,
+215.4 um2, 2.76% of its cell area) and a 16-bit revision field in ``ID``
+bits 15:0, made of a tie-high and a tie-low cell per bit with the bit's
+net strapped to one (specification, "Metal revisions"). Nothing changes at
+the ports: the pins, their order, the outline, the macros and the power
+grid are A0's, and ``ID`` still reads 0x4543_0001. The spare flops are
+scan flops on ``clk`` in chains 0 to 10, so chain lengths grow by about 15
+flops each (7,414 scan flops against 7,248); a tester's patterns for
+release 2.0's C0 do not fit release 2.1's.
+
+C1 is C0 changed in metal alone: M2 to M4 and the vias V1 to V3 differ,
+and every base layer and M5 to M9 with their vias are as in C0. For the
+SoC it changes three things (interface, "Block descriptor" and
+"Registers"):
+
+* **The clamp.** A ``skip_ctx`` of 13 to 15 is coded as 12, and a
+  ``dc_sign_ctx`` of 3 as 2, so no CDF outside a descriptor's own contexts
+  is read or written. A quantizer that sends such values gets a stream
+  that decodes with the clamped contexts, where C0 would have overwritten
+  another context's CDF for the rest of the tile.
+* **``ERRORS`` bit 3.** Each such block sets bit 3, with the timing and
+  write-1-to-clear rules of bits 0 to 2; software that reads ``ERRORS``
+  should treat bit 3 as it treats bits 0 to 2. In A0 to C0 the bit reads 0.
+* **``ID``** reads 0x4543_0002, so software can tell C1 from C0.
+
+C1's constraints, clocks, port budgets and power are C0's. In the working
+build its sign-off run gave the setup, hold and power of the C0 database
+it was made from (+14.7 ps at SS, +5.1 ps at FF, 78.105 mW on the workload
+at TT), and shift setup 27.4 ps less at SS, on a register-ring read path
+that keeps 453 ps (``runs/c1_eco.rst``). ``make c1-views`` writes its
+views into ``build/views/c1`` with the same files as C0's; drop them in
+where C0's stood.
