@@ -14,9 +14,9 @@ an ECO of the routed A0 database.
 Hand-off views
 --------------
 
-After ``make signoff``, ``make views`` writes the views of both revisions
-into ``build/views/a0`` and ``build/views/b0``, from each revision's final
-database and the parasitics of its sign-off run.
+After ``make signoff`` and ``make signoff-c0``, ``make views`` writes the
+views of each revision into ``build/views/a0``, ``b0``, ``c0`` and ``c1``,
+from its final database and the parasitics of its sign-off run.
 
 ===============================================  ======================================================
 File                                             Contents
