@@ -4,19 +4,20 @@ BUILD ?= build
 
 # C0 RTL: a copy of A0's with the C0 patch applied
 # The copy is made beside the old one and replaces it only where it differs,
-# so that a check run beside C0's flow leaves the files in use in place.
+# so that a check run beside C0's flow leaves the files in use in place. The
+# new copy's folder is named by the shell's process ID, so that two copies
+# made at once (C0's and C1's sign-off lanes) do not share it.
 C0_DIR := $(BUILD)/c0
 c0-rtl:
-	rm -rf $(C0_DIR).new
-	mkdir -p $(C0_DIR).new $(C0_DIR)
-	cp -r rtl $(C0_DIR).new/
-	patch -s -d $(C0_DIR).new -p1 --no-backup-if-mismatch < c0/rtl.patch
-	python3 c0/design_json.py $(C0_DIR) $(C0_DIR).new/design.json
+	new=$(C0_DIR).new.$$$$; \
+	rm -rf $$new && mkdir -p $$new $(C0_DIR) && cp -r rtl $$new/ && \
+	patch -s -d $$new -p1 --no-backup-if-mismatch < c0/rtl.patch && \
+	python3 c0/design_json.py $(C0_DIR) $$new/design.json || { rm -rf $$new; exit 1; }; \
 	for item in rtl design.json; do \
-	  if ! diff -r -q $(C0_DIR).new/$$item $(C0_DIR)/$$item >/dev/null 2>&1; then \
-	    rm -rf $(C0_DIR)/$$item && mv $(C0_DIR).new/$$item $(C0_DIR)/$$item; fi; \
-	done
-	rm -rf $(C0_DIR).new
+	  if ! diff -r -q $$new/$$item $(C0_DIR)/$$item >/dev/null 2>&1; then \
+	    rm -rf $(C0_DIR)/$$item && mv $$new/$$item $(C0_DIR)/$$item; fi; \
+	done; \
+	rm -rf $$new
 	@echo "c0-rtl: $(C0_DIR)/rtl and $(C0_DIR)/design.json"
 
 # C0 flow
@@ -75,15 +76,14 @@ c0-eco: c0-gds
 # The full sign-off run under the release bars, then the project's checks on
 # C0's final database and RTL, as for A0; then C1, the metal-only patch on
 # C0's final database, built and signed off the same way. C1's patch needs
-# only C0's final database, so it is built while C0 is signed off; each
-# target's output is printed when it ends.
+# only C0's final database, so C1 is built and signed off while C0 is
+# signed off; each target's output is printed when it ends.
 C0_SIGNOFF_OUT := $(BUILD)/signoff/esker_ec_c0
 C0_FINAL_ODB := $(C0_ECO_RESULTS)/6_final.odb
 signoff-c0: c0-eco
 	status=0; \
 	$(MAKE) --no-print-directory c1-rtl c1-tb b0-constraints || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-c0-run c1-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-c1-run || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-c0-run signoff-c1 || status=1; \
 	echo "make signoff-c0: C0 and C1 $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 

@@ -4,16 +4,15 @@
 # As for C0, the copy replaces the old one only where it differs.
 C1_DIR := $(BUILD)/c1
 c1-rtl: c0-rtl
-	rm -rf $(C1_DIR).new
-	mkdir -p $(C1_DIR).new $(C1_DIR)
-	cp -r $(C0_DIR)/rtl $(C1_DIR).new/
-	patch -s -d $(C1_DIR).new -p1 --no-backup-if-mismatch < c1/rtl.patch
-	python3 c1/design_json.py $(C0_DIR)/design.json $(C1_DIR) $(C1_DIR).new/design.json
+	new=$(C1_DIR).new.$$$$; \
+	rm -rf $$new && mkdir -p $$new $(C1_DIR) && cp -r $(C0_DIR)/rtl $$new/ && \
+	patch -s -d $$new -p1 --no-backup-if-mismatch < c1/rtl.patch && \
+	python3 c1/design_json.py $(C0_DIR)/design.json $(C1_DIR) $$new/design.json || { rm -rf $$new; exit 1; }; \
 	for item in rtl design.json; do \
-	  if ! diff -r -q $(C1_DIR).new/$$item $(C1_DIR)/$$item >/dev/null 2>&1; then \
-	    rm -rf $(C1_DIR)/$$item && mv $(C1_DIR).new/$$item $(C1_DIR)/$$item; fi; \
-	done
-	rm -rf $(C1_DIR).new
+	  if ! diff -r -q $$new/$$item $(C1_DIR)/$$item >/dev/null 2>&1; then \
+	    rm -rf $(C1_DIR)/$$item && mv $$new/$$item $(C1_DIR)/$$item; fi; \
+	done; \
+	rm -rf $$new
 	@echo "c1-rtl: $(C1_DIR)/rtl and $(C1_DIR)/design.json"
 
 # C1 synthesis
@@ -149,13 +148,12 @@ c1-model-check:
 # C1's testbench: a copy of the locked bench with C1's patch applied
 # The copy replaces the old one only where it differs, as C1's RTL does.
 c1-tb:
-	rm -rf $(C1_DIR)/tb.new
-	mkdir -p $(C1_DIR)/tb.new/tb $(C1_DIR)/tb
-	cp tb/esker_ec_tb.sv $(C1_DIR)/tb.new/tb/
-	patch -s -d $(C1_DIR)/tb.new -p1 --no-backup-if-mismatch < c1/tb.patch
-	if ! cmp -s $(C1_DIR)/tb.new/tb/esker_ec_tb.sv $(C1_DIR)/tb/esker_ec_tb.sv; then \
-	  mv $(C1_DIR)/tb.new/tb/esker_ec_tb.sv $(C1_DIR)/tb/esker_ec_tb.sv; fi
-	rm -rf $(C1_DIR)/tb.new
+	new=$(C1_DIR)/tb.new.$$$$; \
+	rm -rf $$new && mkdir -p $$new/tb $(C1_DIR)/tb && cp tb/esker_ec_tb.sv $$new/tb/ && \
+	patch -s -d $$new -p1 --no-backup-if-mismatch < c1/tb.patch || { rm -rf $$new; exit 1; }; \
+	if ! cmp -s $$new/tb/esker_ec_tb.sv $(C1_DIR)/tb/esker_ec_tb.sv; then \
+	  mv $$new/tb/esker_ec_tb.sv $(C1_DIR)/tb/esker_ec_tb.sv; fi; \
+	rm -rf $$new
 	@echo "c1-tb: $(C1_DIR)/tb/esker_ec_tb.sv"
 
 # C1's bench in the project's own simulation, on C1's RTL and on C0's
