@@ -131,10 +131,10 @@ the working build's had (``runs/c0_spares.rst``)::
 The release run
 ---------------
 
-``make signoff-c0`` (``c0.mk``) since ``79b5342``: C0's flow to its final
-database, then C1's RTL and bench copies and B0's constraints, then C0's
-sign-off run with its project checks beside C1's patch (``make -k -j 2
---output-sync=target signoff-c0-run c1-eco``), then C1's sign-off run
-with its project checks. From the stage times above, it is estimated at
-about five and a half hours alone on that machine, against about three
-hours from release 2.0's times.
+``make signoff-c0`` (``c0.mk``) since ``a92bdcf``: C0's flow to its final
+database, then C1's RTL and bench copies and B0's constraints, then two
+lanes side by side (``make -k -j 2 --output-sync=target signoff-c0-run
+signoff-c1``): C0's sign-off run with its project checks, and C1's patch
+with its sign-off run and project checks. From the stage times above, it
+is estimated at about five hours alone on that machine, against about
+three hours from release 2.0's and the working build's times.
