@@ -136,5 +136,5 @@ database, then C1's RTL and bench copies and B0's constraints, then two
 lanes side by side (``make -k -j 2 --output-sync=target signoff-c0-run
 signoff-c1``): C0's sign-off run with its project checks, and C1's patch
 with its sign-off run and project checks. From the stage times above, it
-is estimated at about five hours alone on that machine, against about
+is estimated at about five and a half hours alone on that machine, against about
 three hours from release 2.0's and the working build's times.
