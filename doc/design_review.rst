@@ -412,7 +412,7 @@ field to C0, and makes C1, a metal-only change on C0's final database that
 limits out-of-range descriptor contexts and adds ``ERRORS`` bit 3. It was
 reviewed against the project and the sign-off command's notes before work
 began (S1 to S8). R29 to R32 were found while the change was specified,
-R33 while it was routed.
+R33 while it was routed, R34 and R35 while its release run was prepared.
 
 .. list-table::
    :header-rows: 1
@@ -534,3 +534,24 @@ R33 while it was routed.
        obstruction for the next round (specification, "Revision C1").
      - ``make c1-eco`` (no marker on a patched net after its fourth round);
        C1's sign-off ``routing`` check.
+   * - R34
+     - The route holder kept the route-class process with the lowest
+       process ID running. After the IDs wrapped, a newer process had the
+       lower ID, so the holder stopped a running ECO that already held its
+       memory and let the newer one grow beside it, and the kernel ended the
+       newer for memory.
+     - high
+     - The holder orders the processes by their start times, so the one
+       that started first keeps running.
+     - A test of ``scripts/route_hold.sh`` with two stand-in processes
+       (``runs/release_2_1.rst``); the wrapped case was not reproduced.
+   * - R35
+     - With C0's and C1's sign-off in two lanes at once, both lanes can copy
+       C0's or C1's RTL at the same moment, and the copies shared one
+       temporary folder, which one copy could remove under the other.
+     - medium
+     - Each copy takes a folder named by its shell's process ID and
+       replaces the files in use only where they differ.
+     - Four copies of C0's and C1's RTL and bench made at once, each
+       passing with the files unchanged, and a broken RTL patch stopping
+       the copy with no folder left behind.
