@@ -138,3 +138,11 @@ signoff-c1``): C0's sign-off run with its project checks, and C1's patch
 with its sign-off run and project checks. From the stage times above, it
 is estimated at about five and a half hours alone on that machine, against about
 three hours from release 2.0's and the working build's times.
+
+The two lanes can copy C0's and C1's RTL and C1's bench at the same time
+(review R35), so each copy takes a folder of its own. Four copies started
+at once (``make c1-rtl c1-tb`` twice, ``make c0-rtl``, ``make c1-rtl``)
+all ended with the files in use unchanged, and an RTL patch with one line
+broken stopped ``make c1-rtl`` (``1 out of 2 hunks FAILED``) with no
+folder left behind. The orchestration itself has not yet run: it starts
+only once C0's final database exists.
