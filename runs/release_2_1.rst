@@ -126,7 +126,12 @@ the working build's had (``runs/c0_spares.rst``)::
    ECO: 46 cells added, 0 removed, 1 resized, 0 moved
    ECO: 93 nets to route again
 
-@A0_STATE@
+``make signoff`` went on alone. Its A0 ECO added 29 cells and resized 8,
+as release 2.0's did, and its final database came out byte for byte
+release 2.0's A0 (DEF ``a4295df2``, netlist ``10f45de4``, as in
+``runs/release_2_0.rst``). It was then stopped by hand at 09:05, before
+A0's sign-off run and B0's rounds, since A0 and B0 stand as released (the
+section above); its build folder was kept.
 
 The release run
 ---------------
