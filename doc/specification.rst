@@ -1235,6 +1235,12 @@ post-detailed-placement hook fixes both. To change a bit, the net is taken
 off one cell's output and joined to the other's, which costs a few microns
 of M1 and M2 and the vias between them.
 
+The two cells have simulation models of their own in C0's RTL copy
+(``rtl/models/TIEHIx1_ASAP7_75t_R.sv`` and ``TIELOx1_ASAP7_75t_R.sv``, added
+by ``c0/rtl.patch``), which every simulation of C0's and C1's RTL compiles:
+C0's and C1's four-state reset check (``c0/xcheck.sh``, which also takes
+the ``ID`` it expects), the clock gate testbench and C1's bench.
+
 Spare cells
 ~~~~~~~~~~~
 
