@@ -328,6 +328,33 @@ gave -13.3 ps on that path, against -15.0 ps with islands in the channels
 and -15.3 ps as built, so the islands cost about 2 ps there; the rest of
 the difference to 2.0 follows the new netlist.
 
+``scripts/path_positions.tcl`` lists that path with each cell's type and
+place. It was run on the placed C0 of the clean ``make signoff-c0`` at
+``667e16e`` (slack -15.3 ps, as in this build) and on a placement of
+release 2.0's C0 made from ``v2.0`` on the same machine (``make
+c0-place``, slack +37.1 ps, as in 2.0's record); both start from the same
+A0 placement (``3_place.odb`` MD5 ``8c197e4f``). In both, the path leaves
+a lane 0 CDF stage flop near x 155 to 176 um, runs east to logic at x 296
+to 309 um and back west to the registers, and ends in a chain of OR gates
+(mostly OR3x1, SLVT) that ripples into ``symbols[31]``:
+
+=====================================  ===============  ===============
+Into ``u_regs.symbols[31]``            2.0's C0         C0 with spares
+=====================================  ===============  ===============
+start flop, its clock to output        ``in_last``,     ``in_valid``,
+                                       61.3 ps          92.8 ps
+start flop to its first buffer         3.0 um           17.3 um
+OR chain, stages and time              16, 507.0 ps     14, 561.1 ps
+time per chain stage                   31.7 ps          40.1 ps
+chain cells' rows (y)                  45.1 to 48.9 um  46.7 to 52.4 um
+arrival at ``symbols[31]/D``           1015.8 ps        1068.2 ps
+=====================================  ===============  ===============
+
+So the placement's loss lies in the chain, whose stages take 8 ps more
+each, and in a start flop placed 17 um from the buffer it drives. Why the
+new netlist's chain is slower per stage (loads, wire, or the synthesis of
+the read multiplexer around the revision field) is not examined.
+
 Sign-off
 ========
 
