@@ -344,9 +344,9 @@ Into ``u_regs.symbols[31]``            2.0's C0         C0 with spares
 start flop, its clock to output        ``in_last``,     ``in_valid``,
                                        61.3 ps          92.8 ps
 start flop to its first buffer         3.0 um           17.3 um
-OR chain, stages and time              16, 507.0 ps     14, 561.1 ps
+OR chain, stages after its first      16, 507.0 ps     14, 561.1 ps
 time per chain stage                   31.7 ps          40.1 ps
-chain cells' rows (y)                  45.1 to 48.9 um  46.7 to 52.4 um
+chain cells' rows (y)                  44.8 to 48.9 um  46.7 to 52.4 um
 arrival at ``symbols[31]/D``           1015.8 ps        1068.2 ps
 =====================================  ===============  ===============
 
