@@ -149,5 +149,9 @@ The two lanes can copy C0's and C1's RTL and C1's bench at the same time
 at once (``make c1-rtl c1-tb`` twice, ``make c0-rtl``, ``make c1-rtl``)
 all ended with the files in use unchanged, and an RTL patch with one line
 broken stopped ``make c1-rtl`` (``1 out of 2 hunks FAILED``) with no
-folder left behind. The orchestration itself has not yet run: it starts
-only once C0's final database exists.
+folder left behind. The two lanes were run in a build with no C0 database
+(``make -k -j 2 --output-sync=target signoff-c0-run signoff-c1``): C0's
+lane stopped at once at its ``test -s`` of C0's final database, C1's lane
+went on through C1's RTL copy and synthesis and stopped at the same test,
+and make ended with status 2 after 4 minutes 42 seconds. The lanes have not
+yet run on a C0 final database.
