@@ -338,17 +338,31 @@ a lane 0 CDF stage flop near x 155 to 176 um, runs east to logic at x 296
 to 309 um and back west to the registers, and ends in a chain of OR gates
 (mostly OR3x1, SLVT) that ripples into ``symbols[31]``:
 
-=====================================  ===============  ===============
-Into ``u_regs.symbols[31]``            2.0's C0         C0 with spares
-=====================================  ===============  ===============
-start flop, its clock to output        ``in_last``,     ``in_valid``,
-                                       61.3 ps          92.8 ps
-start flop to its first buffer         3.0 um           17.3 um
-OR chain, stages after its first      16, 507.0 ps     14, 561.1 ps
-time per chain stage                   31.7 ps          40.1 ps
-chain cells' rows (y)                  44.8 to 48.9 um  46.7 to 52.4 um
-arrival at ``symbols[31]/D``           1015.8 ps        1068.2 ps
-=====================================  ===============  ===============
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Into ``u_regs.symbols[31]``
+     - 2.0's C0
+     - C0 with spares
+   * - start flop, its clock to output
+     - ``in_last``, 61.3 ps
+     - ``in_valid``, 92.8 ps
+   * - start flop to its first buffer
+     - 3.0 um
+     - 17.3 um
+   * - OR chain, stages after its first, and their time
+     - 16, 507.0 ps
+     - 14, 561.1 ps
+   * - time per chain stage
+     - 31.7 ps
+     - 40.1 ps
+   * - chain cells' rows (y)
+     - 44.8 to 48.9 um
+     - 46.7 to 52.4 um
+   * - arrival at ``symbols[31]/D``
+     - 1015.8 ps
+     - 1068.2 ps
 
 So the placement's loss lies in the chain, whose stages take 8 ps more
 each, and in a start flop placed 17 um from the buffer it drives. Why the
