@@ -41,9 +41,15 @@ module esker_ctx_port (
   logic        in_valid;
   logic [63:0] in_data;
   logic        in_command;
+  logic        skid_valid;
+  logic [63:0] skid_data;
   logic [9:0]  words_due;
   logic [1:0]  coding;
   logic [1:0]  loaded;
+
+  // Save waiting for its lane
+  logic        park_valid;
+  logic        park_lane;
 
   // Command state
   logic [1:0]  state;
@@ -75,7 +81,18 @@ module esker_ctx_port (
   logic [3:0] in_op;
   logic       in_lane;
   logic       reserved;
+  logic       drop;
+  logic       execute_input;
+  logic       execute_park;
   logic       execute;
+  logic [3:0] start_op;
+  logic       start_lane;
+  logic       park_take;
+  logic       park_next;
+  logic       park_lane_next;
+  logic       offer_other;
+  logic       skid_fill;
+  logic       skid_drain;
   logic       consume_data;
   logic       consume;
   logic       last_word;
@@ -90,9 +107,27 @@ module esker_ctx_port (
   assign in_op = in_data[3:0];
   assign in_lane = in_data[4];
   assign reserved = in_op != OP_LOAD && in_op != OP_SAVE;
-  assign execute = in_valid && in_command && state == IDLE && (reserved || !coding[in_lane]);
+  assign drop = in_valid && in_command && reserved;
+
+  // Start a load or save
+  // A command never starts at the edge at which its lane starts a tile, because the lane starts on the
+  // grant it sampled a cycle earlier, before the command lowered it. A waiting save goes after a
+  // command in the input register, which cannot be for its lane.
+  assign execute_input = in_valid && in_command && !reserved && state == IDLE && !coding[in_lane]
+                      && !tile_start[in_lane] && !(park_valid && park_lane == in_lane);
+  assign execute_park = park_valid && state == IDLE && !coding[park_lane] && !execute_input;
+  assign execute = execute_input || execute_park;
+  assign start_op = execute_park ? OP_SAVE : in_op;
+  assign start_lane = execute_park ? park_lane : in_lane;
+
+  // Move a save of a coding lane out of the input register
+  // The port then takes a command for the other lane while the save waits.
+  assign park_take = in_valid && in_command && in_op == OP_SAVE && coding[in_lane] && !park_valid;
+  assign park_next = park_take || (park_valid && !execute_park);
+  assign park_lane_next = park_take ? in_lane : park_lane;
+
   assign consume_data = in_valid && !in_command && state == LOAD;
-  assign consume = execute || consume_data;
+  assign consume = drop || execute_input || consume_data || park_take;
   assign last_word = bank == 3'd6 && row == 7'd127;
 
   // Look ahead at a command word on the pins
@@ -125,7 +160,7 @@ module esker_ctx_port (
   assign transfer = ctx_out_valid && ctx_out_ready;
   assign issue = state == SAVE && !issue_done && outstanding != 3'd4;
   assign save_end = state == SAVE && issue_done && outstanding == 3'd1 && transfer;
-  assign save_next = (state == SAVE && !save_end) || (execute && in_op == OP_SAVE);
+  assign save_next = (state == SAVE && !save_end) || (execute && start_op == OP_SAVE);
 
   // Delay the reset for all but the port handshake registers
   // ctx_in_ready follows the reset leaf a cycle ahead of the rest, so that no word is taken at an
@@ -136,12 +171,19 @@ module esker_ctx_port (
   end
 
   // Input register
+  // Hold the first image word of a load that could not start
+  // The ready look-ahead lets that word in at the edge at which the load was due to start.
+  assign skid_fill = take && in_valid && in_command && !consume;
+  assign skid_drain = execute_input && skid_valid;
+
   always_ff @(posedge clk) begin
     if (rst_local) begin
       in_valid <= 1'b0;
+      skid_valid <= 1'b0;
       words_due <= 10'd0;
     end else begin
-      in_valid <= take || (in_valid && !consume);
+      in_valid <= (take && !skid_fill) || skid_drain || (in_valid && !consume);
+      skid_valid <= skid_fill || (skid_valid && !skid_drain);
       if (take && pin_command && ctx_in_data[3:0] == OP_LOAD) begin
         words_due <= IMAGE_WORDS;
       end else if (take && !pin_command) begin
@@ -155,19 +197,45 @@ module esker_ctx_port (
       ctx_in_ready <= 1'b0;
     end else begin
       if (take) begin
-        ctx_in_ready <= pin_command ? command_ready : 1'b1;
+        ctx_in_ready <= !skid_fill && (pin_command ? command_ready : 1'b1);
       end else if (in_valid && !consume) begin
         ctx_in_ready <= 1'b0;
       end else begin
-        ctx_in_ready <= !save_next;
+        ctx_in_ready <= !save_next && !(park_next && !offer_other);
       end
     end
   end
 
+  // Open the port for the other lane while a save waits
+  assign offer_other = ctx_in_valid && (!pin_command || ctx_in_data[4] != park_lane_next);
+
   always_ff @(posedge clk) begin
-    if (!in_valid || consume) begin
+    if (skid_drain) begin
+      in_data <= skid_data;
+      in_command <= 1'b0;
+    end else if (!in_valid || consume) begin
       in_data <= ctx_in_data;
       in_command <= pin_command;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_fill) begin
+      skid_data <= ctx_in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      park_valid <= 1'b0;
+    end else begin
+      park_valid <= park_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_take) begin
+      park_lane <= in_lane;
     end
   end
 
@@ -186,7 +254,7 @@ module esker_ctx_port (
           loaded[l] <= 1'b0;
         end
       end
-      error_event <= execute && reserved;
+      error_event <= drop;
     end
   end
 
@@ -198,9 +266,9 @@ module esker_ctx_port (
     end else begin
       case (state)
         IDLE: begin
-          if (execute && in_op == OP_LOAD) begin
+          if (execute && start_op == OP_LOAD) begin
             state <= LOAD;
-          end else if (execute && in_op == OP_SAVE) begin
+          end else if (execute && start_op == OP_SAVE) begin
             state <= SAVE;
           end
         end
@@ -259,7 +327,7 @@ module esker_ctx_port (
 
   always_ff @(posedge gclk) begin
     if (execute) begin
-      command_lane <= in_lane;
+      command_lane <= start_lane;
     end
   end
 
@@ -331,6 +399,7 @@ module esker_ctx_port (
                       && lane_enable[l]
                       && !coding[l]
                       && !(in_valid && in_command && in_lane == 1'(l))
+                      && !(park_valid && park_lane == 1'(l))
                       && !(state != IDLE && command_lane == 1'(l))
                       && !write_enable[l];
       bank_rd_en[l] = issue && command_lane == 1'(l);
@@ -345,7 +414,7 @@ module esker_ctx_port (
   assign bank_rd_row = row;
   assign lane_coding = coding;
   assign lane_loaded = loaded;
-  assign busy = state != IDLE || (in_valid && in_command);
-  assign active = rst_local || in_valid || state != IDLE || write_enable != 2'b00;
+  assign busy = state != IDLE || (in_valid && in_command) || park_valid;
+  assign active = rst_local || in_valid || park_valid || state != IDLE || write_enable != 2'b00;
 
 endmodule
