@@ -435,9 +435,10 @@ SoC it changes three things (interface, "Block descriptor" and
   is read or written. A quantizer that sends such values gets a stream
   that decodes with the clamped contexts, where C0 would have overwritten
   another context's CDF for the rest of the tile.
-* **``ERRORS`` bit 3.** Each such block sets bit 3, with the timing and
-  write-1-to-clear rules of bits 0 to 2; software that reads ``ERRORS``
-  should treat bit 3 as it treats bits 0 to 2. In A0 to C0 the bit reads 0.
+* **``ERRORS`` bit 3.** Each such block sets bit 3, with the timing of
+  bits 0 and 1 and the write-1-to-clear rule of bits 0 to 2; software that
+  reads ``ERRORS`` should treat bit 3 as it treats bits 0 to 2. In A0 to C0
+  the bit reads 0.
 * **``ID``** reads 0x4543_0002, so software can tell C1 from C0.
 
 C1's constraints, clocks, port budgets and power are C0's. In the working

@@ -485,9 +485,12 @@ Registers
 
 Registers are 32 bits wide and live in the core clock domain. Every
 register returns to its reset value on a core reset. An access is
-performed at the third core edge after the request reaches the core, and a
-unit's error is seen in ``ERRORS`` one cycle after it occurs. The two halves
-of ``TILES`` wrap on their own.
+performed at the third core edge after the request reaches the core. A
+block's bits in ``ERRORS`` are set one cycle after the input stage takes its
+first beat into its lane, which waits while that lane holds two blocks,
+although the port has already taken the beat. Bit 2 is set two cycles after
+the port takes a command word with a reserved ``op``. The two halves of
+``TILES`` wrap on their own.
 
 .. list-table::
    :header-rows: 1

@@ -1361,9 +1361,11 @@ load at a block's first beat, and have several hundred picoseconds of slack
 at SS in C0. Clamping where the binarizer forms the context index would
 lengthen the index's path to the CDF bank address, which ends at a macro
 input. Out-of-range contexts are reported by a third bit of the input
-stage's error event register, set with bits 0 and 1 at the edge that takes
-the block's first beat, so ``ERRORS`` bit 3 is set one cycle later, as bits
-0 to 2 are.
+stage's error event register. It is set with bits 0 and 1 at the edge at
+which the input stage moves the block's first beat into its lane, which
+waits while that lane holds two blocks, although the port has already taken
+the beat. ``ERRORS`` bit 3 is then set one cycle later, as bits 0 and 1
+are.
 
 C1 is a metal-only change on C0's final database. Only the difference is
 patched, at the points where C1's logic leaves C0's: the descriptor's
