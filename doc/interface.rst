@@ -385,15 +385,16 @@ them, or as loaded (with every counter cleared) if no tile has been coded
 since. A second load before a
 tile replaces the first. The other lane codes normally throughout.
 
-A lane's loaded flag, and with it the right to start a tile, rises two
-cycles after the last image word is taken. It is cleared by the end of a
-tile and by a core reset, not by a save. A save offers its first word four
-cycles after its command is taken (or after the lane goes idle), and
-``ctx_in_ready`` rises in the cycle after its last word is taken. A reserved
-command frees the port in the next cycle. The load of one lane's image
-takes 897 cycles. A tile therefore needs at
-least that much coding time, or a lane will wait on the context port between
-tiles.
+A lane's loaded flag, and with it the right to start a tile, is set at the
+second edge after the edge that takes the last image word. It is cleared by
+the end of a tile and by a core reset, not by a save. A save raises
+``ctx_out_valid`` at the fourth edge after the edge that takes its command
+(for a save that waits, after the edge at which its lane goes idle), and
+its first word is therefore taken at the fifth edge at the earliest. ``ctx_in_ready`` is high
+from the edge that takes the last saved word, and it stays high across a
+command with a reserved ``op``. The load of one lane's image takes 897
+cycles. A tile therefore needs at least that much coding time, or a lane
+will wait on the context port between tiles.
 
 ``ctx_in_ready`` and ``ctx_out_valid`` are low from the fourth edge after
 ``rst_n`` falls until at most eight cycles after it rises. A reset in the middle of
