@@ -546,7 +546,8 @@ the port takes a command word with a reserved ``op``. The two halves of
      - 0
      - no function
 
-Any other address answers with status 3, reads as 0 and ignores writes.
+Bits outside the fields read 0, and writes to them are ignored. Any other
+address answers with status 3, reads as 0 and ignores writes.
 Writes to read-only registers are ignored and answered with status 0.
 
 A lane whose enable is 0 finishes the tile it is coding, then starts no
@@ -580,6 +581,11 @@ follows.
      - Not performed, answered with status 1.
    * - A register access while the previous one is in its handshake
      - Not performed, answered with status 2.
+   * - A register access to an unused address while the core is in reset
+       or the previous access is in its handshake
+     - Answered with status 2 while the previous access is in its
+       handshake, and otherwise with status 1 while the core is in reset,
+       whatever the address.
    * - A register write and a counter increment in the same cycle
      - Counters are read-only, so the increment alone takes effect.
    * - ``ERRORS`` cleared in the cycle that sets a bit
