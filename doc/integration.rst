@@ -295,12 +295,15 @@ The ring enters at ``ring_in_*`` on the west edge and leaves at
 16-bit flit leaves eight ring cycles after it enters, and a packet is three
 flits on consecutive cycles, the first marked by ``ring_in_first``. The
 node takes a request that arrives with a hop count of 1, so no instance
-needs a strap. A request whose first flit comes nine or more ring cycles
-after the previous one taken by this node is served, and one that arrives
-while the previous access is still crossing to the core is answered with
-status 2 (busy). The end of the ring must drop any packet shorter than
-three flits. The crossing needs ``clk`` at about 150 MHz or faster, so
-register accesses are not served in ``shift``.
+needs a strap. A request whose first flit comes at least nine ring cycles
+after that of the previous one taken by this node is served with ``clk`` at
+300 MHz or faster, and one that comes at least eleven ring cycles after it
+is served with ``clk`` down to 150 MHz, the slowest at which the crossing
+works (interface, "Register ring"). A request that arrives while the
+previous access is still crossing to the core is answered with status 2
+(busy). The end of the ring must drop any packet shorter than three flits.
+Register accesses are not served in ``shift``, where ``clk`` runs at
+100 MHz.
 
 Resets
 ------

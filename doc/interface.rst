@@ -454,16 +454,29 @@ eight edges later. A request whose three flits do not arrive on consecutive
 cycles is not performed. Its header has already left as a response, so the
 ring's end must drop any packet shorter than three flits.
 
-The node crosses each access to the core clock by a four-phase handshake,
-which takes about six ring cycles to complete and as long again to return
-to idle. A request that reaches the node while the previous access is still
-in its handshake is not performed and is answered with status 2. A request
-whose first flit comes nine or more ring cycles after that of the previous
-request taken by this node is served. A response leaves in the three slots of its own
-request, so it never meets another packet, and the ring may carry requests
-for several nodes at once. The handshake needs ``clk`` at about 150 MHz or faster,
-so register accesses are not served in the ``shift`` mode. A request that reaches the core while it is in reset
-is not performed and is answered with status 1. The handshake completes
+The node crosses each access to the core clock by a four-phase handshake.
+Counting the ring edge that samples a request's first flit as edge 0, the
+node raises ``reg_req`` at edge 3. The core end acknowledges at the third
+``clk`` edge after that (two synchronizer stages and its own register), and
+the node drops ``reg_req`` at the second ring edge after the one that first
+samples the acknowledge. The return to idle takes the same steps, after
+which the node can take a request again. Each of the two phases takes three
+ring cycles when three ``clk`` cycles fit within one ring cycle (``clk`` at
+300 MHz or faster), and at most four when they fit within two (``clk`` at
+150 MHz or faster). A request whose first flit comes at least nine ring
+cycles after that of the previous request taken by this node is therefore
+served with ``clk`` at 300 MHz or faster, and one that comes at least eleven
+ring cycles after it is served with ``clk`` down to 150 MHz. The response
+header leaves at edge 7 and needs the synchronized acknowledge by edge 6,
+so ``clk`` must not be slower than 150 MHz, and register accesses are not
+served in the ``shift`` mode.
+
+A request that reaches the node while the previous access is still in its
+handshake is not performed and is answered with status 2. A response leaves
+in the three slots of its own request, so it never meets another packet,
+and the ring may carry requests for several nodes at once. A request that
+reaches the core while it is in reset is not performed and is answered with
+status 1. The handshake completes
 normally across a core reset, so an access is never lost or repeated.
 
 A ring reset (``ring_rst_n`` low for at least three ring cycles) empties
