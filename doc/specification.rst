@@ -166,7 +166,7 @@ consecutive words lie in different banks.
 A CDF is stored as a record of ``6 + 15 (N - 1)`` bits: the counter in bits
 5:0 and ``icdf[i]`` in bits ``20 + 15i : 6 + 15i``. The record fills one,
 two or three consecutive words, word ``k`` holding record bits
-``64k + 63 : 64k``, and unused bits are 0. A CDF of up to four symbols
+``64k + 63 : 64k``, and unused bits are sent as 0. A CDF of up to four symbols
 takes one word, ``eob_pt_16`` to ``eob_pt_256`` two, and ``eob_pt_512`` and
 ``eob_pt_1024`` three. The words of a CDF therefore always lie in different
 banks and are read in one cycle.
@@ -255,7 +255,7 @@ same way.
      - 883
      - 13
      - 1
-     - load as 0, saved as loaded
+     - send as 0, saved as loaded
 
 The word of a CDF is the element's first word plus its index times its
 words each. ``coeff_br`` keeps the AV1 layout of five transform-size
