@@ -317,7 +317,8 @@ Each lane emits the bytes of one tile at a time, in order, as 32-bit beats.
 range coder's output for that tile, carries resolved.
 
 A lane holds its beats while ``laneN_ready`` is low, for any length of
-time, and then stops coding once its output buffer is full. The other lane
+time, and then stops coding once the coder's digit buffer of
+``OUTPUT_BYTES`` entries is full. The other lane
 is not affected until the input stream stalls on a block for the held lane.
 From then on neither lane gets new blocks. The sink must therefore take each
 lane's bytes without waiting for progress on the other lane. A sink that

@@ -152,8 +152,10 @@ model gives the exact bytes.
 The run counter holds 20 bits. A run of more than 1,048,575 bytes of 0xFF
 is released as 0xFF, so a carry after it would be lost. The output side
 resolves one byte a cycle, which keeps up with one symbol a cycle at up to
-eight bits a symbol on average, and a lane's next tile starts once the previous tile's last
-byte has left the coder's buffer.
+eight bits a symbol on average. A lane's next tile starts once the previous
+tile's last digit has left the coder's digit buffer of ``OUTPUT_BYTES``
+entries. Bytes of that tile beyond it, in the carry resolver, the byte
+packer and the lane's port register, do not hold the next tile back.
 
 CDF image and banks
 ~~~~~~~~~~~~~~~~~~~
@@ -297,8 +299,8 @@ Units
        symbol's two bounds; holds the lane's seven banks
    * - ``esker_range_coder``
      - 2
-     - range and low update with normalization, carry resolution, byte
-       packing and the output buffer
+     - range and low update with normalization, the digit buffer, carry
+       resolution and byte packing
    * - ``esker_ctx_port``
      - 1
      - the context port, its commands and each lane's coding state
@@ -420,9 +422,9 @@ Binarizer to CDF stage, one symbol a cycle:
 
 A symbol moves when ``sym_valid`` and ``sym_ready`` are both high, and the
 CDF stage sees both. ``sym_ready`` is a credit, not a stall. It is high
-while at least 20 bytes of the coder's buffer are free, which covers nine
-symbols in flight at two bytes each and a flush, and it is low from a
-tile's last symbol until that tile's flush has entered the buffer. The
+while at least 20 entries of the digit buffer are free, which covers nine
+symbols in flight at two digits each and a flush, and it is low from a
+tile's last symbol until that tile's last digit has left the buffer. The
 stages behind the binarizer never stop a symbol once it is taken. An
 ``eob_size`` of 7 is taken as 6.
 
@@ -1120,7 +1122,7 @@ shared in the plan's proportions.
        and the channels
    * - output
      - 289 to 329
-     - range coders, output buffers, context port, ring exit
+     - range coders with their digit buffers, context port, ring exit
 
 Macros are mirrored about the vertical axis (MY) or left as they are, never
 rotated and never mirrored about the horizontal axis, so their M4 pins stay
@@ -1428,10 +1430,11 @@ Budgets
    * - Item
      - Budget
    * - Cells
-     - About 48,000, with a ceiling of 96,000 in the limits. The output buffer
-       depth is the parameter ``OUTPUT_BYTES`` of ``esker_ec``, even and from
-       32 to 128. Each byte costs about 52 cells a lane, so 32 bytes, which
-       gives the count nearest 48,000, is the depth of the block.
+     - About 48,000, with a ceiling of 96,000 in the limits. The depth of each
+       lane's digit buffer is the parameter ``OUTPUT_BYTES`` of
+       ``esker_ec``, even and from 32 to 128. Each entry costs about 52 cells
+       a lane, so 32 entries, which gives the count nearest 48,000, is the
+       depth of the block.
    * - Range loop
      - About 885 ps of logic after 30 ps uncertainty, 5% OCV, the scan flop's
        clock-to-output and setup at SS. The one-product form of the loop
