@@ -1454,5 +1454,5 @@ Budgets
    * - Throughput
      - At least 1.98 symbols a cycle over both lanes, measured from the
        acceptance of the last beat of each lane's first block to the
-       transfer of its final byte beat, with blocks alternating lanes and
-       outputs always ready.
+       transfer of its final byte beat, with blocks of one size and equal
+       work on both lanes, alternating lanes, and outputs always ready.
