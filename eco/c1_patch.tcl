@@ -13,15 +13,15 @@ set sources {
   sign0_n         {{u_input.beat_desc\[13\]$_DFFE_PP_} QN SDF*}
   sign1_n         {{u_input.beat_desc\[14\]$_DFFE_PP_} QN SDF*}
   input_reset_n   {{u_input.rst_local$_DFF_P_} QN SDF*}
-  first_taken     {_58649_ Y AND2*}
+  first_taken     {_59180_ Y AND2*}
   regs_reset      {net rst_regs}
   wdata3_n        {{u_ring.reg_wdata\[3\]$_DFF_P_} QN SDF*}
-  write_errors_n  {_62539_ Y OR3*}
+  write_errors_n  {_64284_ Y OR4*}
   addr0_n         {{u_ring.reg_addr\[0\]$_DFFE_PP_} QN SDF*}
   addr1_n         {{u_ring.reg_addr\[1\]$_DFFE_PP_} QN SDF*}
   addr2_n         {{u_ring.reg_addr\[2\]$_DFFE_PP_} QN SDF*}
-  read_other      {_62834_ Y OR3*}
-  read3_next_c0   {_63005_ Y OAI21*}
+  read_other      {_64584_ Y OR3*}
+  read3_next_c0   {_64750_ Y OAI21*}
 }
 
 # Registers from spare flops
