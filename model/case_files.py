@@ -174,4 +174,15 @@ def check_coverage(name, blocks, symbols, lane_files):
                "reserved values missing")
         return "%d blocks with reserved or unsupported descriptor values" % sum(
             1 for b in blocks if b.coded_tx_size() != b.tx_size or b.coded_class() != b.scan_class)
+    if name.startswith("held_save"):
+        held = int(name[-1])
+        expect(lanes == [(held + i) % 2 for i in range(len(blocks))] and tiles[held] == 1 and tiles[1 - held] == 2
+               and blocks[1].tile_last and {b.tx_size for b in blocks} == {t.TX_16X16}, "held_save case shape")
+        return "16x16 blocks alternating, one tile on lane %d and two on lane %d" % (held, 1 - held)
+    if name == "tile_start":
+        pairs = [[b for b in blocks if b.lane == lane] for lane in (0, 1)]
+        expect(all(len(pair) == 2 and pair[0] == pair[1] and pair[0].tx_size == t.TX_4X4
+                   and sum(map(bool, pair[0].coefficients)) >= 12 for pair in pairs) and tiles == [2, 2],
+               "tile_start case shape")
+        return "one dense 4x4 block per lane, coded from two images"
     return "%d blocks" % len(blocks)

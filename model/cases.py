@@ -1,6 +1,7 @@
 # Test case contents
 
 import random
+from dataclasses import replace
 
 from . import av1_tables as t
 from .binarizer import Block, binarize
@@ -424,6 +425,43 @@ def build_reserved():
     return Case("reserved", blocks, images_for(rng, blocks, {"extreme": 0.05}))
 
 
+# A save held for a coding lane while the other lane turns its tile
+def build_held_save(name, seed, held):
+    """Tile A of five blocks on the held lane, tile B of one block and tile C
+    of four on the other, lanes alternating as the quantizer sends them."""
+    rng = random.Random(seed)
+    other = 1 - held
+
+    def block(lane, density, tile_last=0):
+        new = random_descriptor(rng, lane, t.TX_16X16, t.TX_CLASS_2D)
+        new.coefficients = random_coefficients(rng, new.area(), density)
+        new.tile_last = tile_last
+        return new
+
+    blocks = [block(held, "dense"), block(other, "dense", 1)]
+    for index in range(4):
+        last = int(index == 3)
+        blocks += [block(held, rng.choice(["mid", "dense"]), last), block(other, rng.choice(["mid", "dense"]), last)]
+    return Case(name, blocks, images_for(rng, blocks, {"extreme": 0.05}))
+
+
+# One block whose tile start races a context command
+def build_tile_start():
+    """On each lane a dense 4x4 block coded twice, as tile 0 from image A and
+    as tile 1 from image B, so that a testbench can tell which image it used."""
+    rng = random.Random(9009)
+    lanes = [[], []]
+    for lane in (0, 1):
+        block = random_descriptor(rng, lane, t.TX_4X4, t.TX_CLASS_2D)
+        block.coefficients = [signed(rng, random_level(rng, large=False)) for _ in range(16)]
+        for c in rng.sample(range(15), 3):
+            block.coefficients[c] = 0
+        block.tile_last = 1
+        lanes[lane] = [block, replace(block, coefficients=list(block.coefficients))]
+    blocks = alternate(lanes)
+    return Case("tile_start", blocks, images_for(rng, blocks, {}))
+
+
 BUILDERS = {
     "workload": build_workload,
     "random": lambda: build_random("random", 7007, {"extreme": 0.25}, (4, 3)),
@@ -433,4 +471,7 @@ BUILDERS = {
     "lane_order": build_lane_order,
     "small": build_small,
     "reserved": build_reserved,
+    "held_save0": lambda: build_held_save("held_save0", 10010, 0),
+    "held_save1": lambda: build_held_save("held_save1", 11011, 1),
+    "tile_start": build_tile_start,
 }

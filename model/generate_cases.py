@@ -8,7 +8,7 @@ from collections import Counter
 from . import av1_tables as t
 from .cases import BUILDERS
 from .cases_c1 import C1_BUILDERS, C1_FOLDER
-from .cdf_image import KIND_NAMES
+from .cdf_image import KIND_NAMES, loaded_image
 from .range_coder import ReferenceEncoder
 from .tile_coder import encode_tile
 
@@ -131,6 +131,17 @@ def check_carry_runs(case, results):
         raise AssertionError("case carry lacks a long 0xFF run with and without a carry: %s" % runs)
 
 
+def check_tile_start(case, results):
+    """Each order of a tile start and a command must show in the first byte beat or the saved image."""
+    for lane in (0, 1):
+        on_a, on_b = results[lane]
+        if byte_beat_lines(on_a.data)[0] == byte_beat_lines(on_b.data)[0]:
+            raise AssertionError("tile_start lane %d: images A and B give the same first byte beat" % lane)
+        for image, result in zip(case.images[lane], results[lane]):
+            if loaded_image(image) == result.image:
+                raise AssertionError("tile_start lane %d: the tile leaves its loaded image unchanged" % lane)
+
+
 def substitutions(case):
     lines = []
     for block in case.blocks:
@@ -153,6 +164,8 @@ def generate(names, report=print, builders=BUILDERS):
         results = code_case(case)
         if name == "carry":
             check_carry_runs(case, results)
+        if name == "tile_start":
+            check_tile_start(case, results)
         for line in summary(case, results) + substitutions(case):
             report(line)
         generated[name] = case_files(case, results)
