@@ -42,7 +42,9 @@ Runs
      - save of an idle lane with counters cleared, a second load, reserved
        commands, blocks before their load, a save of a coding lane on each
        lane, and the next tile's first block held 2,000 cycles behind a held
-       save and load with no byte out (R20, case random)
+       save and load with no byte out (R20, case random); then on each lane a
+       save held through a tile while the other lane saves its finished tile
+       and loads the next (cases held_save0 and held_save1)
    * - ``+test=ring``
      - small
      - every register, unmapped addresses, forwarding with the hop count,

@@ -65,6 +65,11 @@ module esker_ec_tb;
   localparam int StallConfirmCycles = 500;
   localparam int StallKeepCycles = 3000;
 
+  // Held commands
+  localparam string HeldCase = "held_save";
+  localparam longint CommandWaitCycles = 5000;
+  localparam longint TileWaitCycles = 20000;
+
   // Clocks and resets
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -1520,6 +1525,173 @@ module esker_ec_tb;
     check_registers();
   endtask
 
+  // Context commands that wait
+
+  // Offer a word on ctx_in and fail if it waits longer than limit cycles
+  // Call it at a falling edge of clk, where ctx_in_ready shows the coming edge.
+  task automatic ctx_offer(input logic [63:0] word, input longint limit, input string what);
+    longint offered;
+    offered = core_cycle;
+    ctx_in_data = word;
+    ctx_in_valid = 1'b1;
+    while (!ctx_in_ready) begin
+      if (core_cycle - offered >= limit)
+        fail($sformatf("context: %s not taken in %0d cycles, ctx_in_ready low; %s", what, limit, state_text()));
+      @(negedge clk);
+    end
+    note_progress();
+    @(negedge clk);
+    ctx_in_valid = 1'b0;
+  endtask
+
+  // Send the image words of a load whose command has been taken, however long the port holds them
+  task automatic load_words_held(input int lane, input int source, input int tile, input longint limit,
+                                 output longint cycles, output longint first_edge);
+    longint start;
+    start = core_cycle;
+    for (int i = 0; i < ImageWords; i++) begin
+      if (i == 0) begin
+        ctx_offer(image_word(source, lane, tile, i), limit, $sformatf("first image word of the load of lane %0d", lane));
+        first_edge = core_cycle;
+      end else
+        ctx_offer(image_word(source, lane, tile, i), CommandWaitCycles, $sformatf("image word %0d of the load of lane %0d", i, lane));
+    end
+    cycles = core_cycle - start;
+  endtask
+
+  task automatic load_now(input int lane, input int source, input int tile);
+    longint cycles;
+    longint first_edge;
+    @(negedge clk);
+    ctx_offer({59'd0, 1'(lane), OpLoad}, CommandWaitCycles, $sformatf("load of idle lane %0d", lane));
+    load_words_held(lane, source, tile, CommandWaitCycles, cycles, first_edge);
+  endtask
+
+  task automatic wait_tiles(input int lane, input int count, input string what);
+    longint start;
+    start = core_cycle;
+    while (tiles_done[lane] < count) begin
+      if (core_cycle - start > TileWaitCycles)
+        fail($sformatf("context: lane %0d has not ended %s in %0d cycles; %s", lane, what, TileWaitCycles, state_text()));
+      @(negedge clk);
+    end
+  endtask
+
+  // Check the words of a save whose command has been taken
+  // With other_source at 0 or above the save may return either image. The words are
+  // looked at a quarter period after the clock edge, before the checker compares them
+  // at the falling edge, and the first word that tells the images apart picks one.
+  task automatic save_words(input int lane, input int source, input int tile, input int other_source,
+                            input int other_tile, input longint limit, output bit other_chosen);
+    longint start;
+    bit open;
+    save_source = source;
+    save_lane = lane;
+    save_tile = tile;
+    save_index = 0;
+    save_left = ImageWords;
+    open = other_source >= 0;
+    other_chosen = 1'b0;
+    start = core_cycle;
+    while (save_left > 0) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (core_cycle - start > limit)
+        fail($sformatf("context: save of lane %0d has sent %0d of its words after %0d cycles; %s",
+                       lane, save_index, limit, state_text()));
+      if (open && ctx_out_valid && save_left > 0) begin
+        logic [63:0] first;
+        logic [63:0] second;
+        first = saved_word(source, lane, tile, save_index);
+        second = saved_word(other_source, lane, other_tile, save_index);
+        if (first != second) begin
+          if (ctx_out_data == second) begin
+            save_source = other_source;
+            save_tile = other_tile;
+            other_chosen = 1'b1;
+          end else if (ctx_out_data != first)
+            fail($sformatf("context: saved word %0d of lane %0d is %016h, neither %016h from the %s nor %016h from the %s",
+                           save_index, lane, ctx_out_data, first, source_text(source, lane, tile),
+                           second, source_text(other_source, lane, other_tile)));
+          open = 1'b0;
+        end
+      end
+    end
+    @(negedge clk);
+  endtask
+
+  // Hold a save for a coding lane while the other lane saves tile B and loads tile C
+  // Tile A needs a block that queues behind tile C's third block, so the save of the
+  // other lane must be taken while the held one waits.
+  task automatic held_save(input int held);
+    int other;
+    longint cycles;
+    longint first_edge;
+    bit unused;
+    other = 1 - held;
+    if (tile_count[held] != 1 || tile_count[other] != 2)
+      fail($sformatf("context: case %s does not hold one tile on lane %0d and two on lane %0d", case_name, held, other));
+    configure(0, ReadyAlways, ReadyAlways, 0);
+    restart_case();
+    case_running = 1'b1;
+    $display("context: pass %0d, case %s, save of lane %0d held through tile A while lane %0d turns from tile B to tile C",
+             4 + held, case_name, held, other);
+
+    // Load both lanes and send every block
+    for (int lane = 0; lane < 2; lane++) begin
+      tiles_loaded[lane] = 1;
+      ctx_load(lane, ImageLoad, 0, 0);
+    end
+    input_enable = 1'b1;
+
+    // Save the held lane after its first byte beat
+    while (out_index[held] == 0)
+      @(negedge clk);
+    if (tiles_done[other] > 0)
+      fail($sformatf("context: lane %0d ended tile B before lane %0d sent a byte beat, so no save was held", other, held));
+    ctx_offer({59'd0, 1'(held), OpSave}, CommandWaitCycles, $sformatf("save of coding lane %0d", held));
+    $display("context: save of lane %0d taken after its first byte beat, tile A still coding", held);
+
+    // Turn the other lane while the save waits
+    wait_tiles(other, 1, "tile B");
+    if (tiles_done[held] > 0)
+      fail($sformatf("context: lane %0d ended tile A before lane %0d ended tile B", held, other));
+    ctx_offer({59'd0, 1'(other), OpSave}, CommandWaitCycles,
+              $sformatf("save of lane %0d after tile B, with the save of lane %0d held,", other, held));
+    save_words(other, ImageSave, 0, -1, 0, CommandWaitCycles, unused);
+    tiles_saved[other] = 1;
+    $display("context: lane %0d saved after tile B, matches the %s", other, source_text(ImageSave, other, 0));
+    tiles_loaded[other] = 2;
+    ctx_offer({59'd0, 1'(other), OpLoad}, CommandWaitCycles,
+              $sformatf("load of lane %0d for tile C, with the save of lane %0d held,", other, held));
+    load_words_held(other, ImageLoad, 1, CommandWaitCycles, cycles, first_edge);
+    $display("context: lane %0d loaded for tile C in %0d cycles while the save of lane %0d waited", other, cycles + 1, held);
+
+    // Take the held save once tile A ends
+    save_words(held, ImageSave, 0, -1, 0, TileWaitCycles, unused);
+    tiles_saved[held] = 1;
+    if (tiles_done[held] == 0)
+      fail($sformatf("context: the held save of lane %0d ended before the last byte beat of tile A", held));
+    $display("context: held save of lane %0d matches the %s", held, source_text(ImageSave, held, 0));
+
+    // Save tile C
+    wait_tiles(other, 2, "tile C");
+    ctx_offer({59'd0, 1'(other), OpSave}, CommandWaitCycles, $sformatf("save of lane %0d after tile C", other));
+    save_words(other, ImageSave, 1, -1, 0, CommandWaitCycles, unused);
+    tiles_saved[other] = 2;
+    $display("context: lane %0d saved after tile C, matches the %s", other, source_text(ImageSave, other, 1));
+
+    while (input_index < beat_count || out_index[0] < lane_beat_count[0] || out_index[1] < lane_beat_count[1])
+      @(negedge clk);
+    repeat (50) @(negedge clk);
+    for (int lane = 0; lane < 2; lane++) begin
+      expect_symbols[lane] += longint'(symbol_count[lane]);
+      expect_tiles[lane] += longint'(tile_count[lane]);
+    end
+    case_running = 1'b0;
+    check_registers();
+  endtask
+
   task automatic test_context();
     int coding;
     int waiting;
@@ -1603,6 +1775,13 @@ module esker_ec_tb;
     case_name = TurnCase;
     load_case();
     tile_turn(0);
+
+    // Hold a save through the other lane's tile turn
+    for (int held = 0; held < 2; held++) begin
+      case_name = $sformatf("%s%0d", HeldCase, held);
+      load_case();
+      held_save(held);
+    end
   endtask
 
   // Ring accesses
