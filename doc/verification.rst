@@ -44,7 +44,10 @@ Runs
        lane, and the next tile's first block held 2,000 cycles behind a held
        save and load with no byte out (R20, case random); then on each lane a
        save held through a tile while the other lane saves its finished tile
-       and loads the next (cases held_save0 and held_save1)
+       and loads the next (cases held_save0 and held_save1), and a save or a
+       second load taken at each of edges 1 to 10 after the last beat of a
+       one-block tile, whose bytes and saved image must match the command
+       first or the tile first, with no second tile (case tile_start)
    * - ``+test=ring``
      - small
      - every register, unmapped addresses, forwarding with the hop count,

@@ -65,10 +65,13 @@ module esker_ec_tb;
   localparam int StallConfirmCycles = 500;
   localparam int StallKeepCycles = 3000;
 
-  // Held commands
+  // Held commands and tile starts
   localparam string HeldCase = "held_save";
+  localparam string StartCase = "tile_start";
   localparam longint CommandWaitCycles = 5000;
   localparam longint TileWaitCycles = 20000;
+  localparam int RaceEdges = 10;
+  localparam int QuietCycles = 300;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -1692,6 +1695,184 @@ module esker_ec_tb;
     check_registers();
   endtask
 
+  function automatic int tile_first_beat(int lane, int tile);
+    int beat;
+    int ends;
+    beat = 0;
+    ends = 0;
+    while (ends < tile && beat < lane_beat_count[lane]) begin
+      if ((lane == 0 ? bytes0[beat][36] : bytes1[beat][36]) == 1'b1)
+        ends++;
+      beat++;
+    end
+    return beat;
+  endfunction
+
+  function automatic bit beat_matches(int lane, int index, logic [36:0] beat);
+    logic [39:0] expected;
+    logic [31:0] mask;
+    expected = lane == 0 ? bytes0[index] : bytes1[index];
+    for (int b = 0; b < 4; b++)
+      mask[8 * b +: 8] = {8{expected[32 + b]}};
+    return beat[36:32] == expected[36:32] && (beat[31:0] & mask) == (expected[31:0] & mask);
+  endfunction
+
+  // Race a save or a second load against the start of a one-block tile
+  // Edge 0 takes the block's last beat and the command word is taken at edge offset.
+  // Tile 0 of the case codes the block from image A and tile 1 from image B.
+  task automatic race_tile_start(input int lane, input bit second_load, input int offset, output bit command_first);
+    int block;
+    int last_beat;
+    int image_b_beat;
+    longint edge_zero;
+    longint cycles;
+    longint first_edge;
+    bit tile_first;
+    bit on_b;
+    block = tile_last_block[lane][0];
+    image_b_beat = tile_first_beat(lane, 1);
+
+    $display("context: lane %0d %s at edge %0d after the last beat of its block", lane, second_load ? "load" : "save", offset);
+
+    // Leave the lane idle and loaded with image A
+    load_now(lane, ImageLoad, 0);
+    repeat (20) @(negedge clk);
+    out_index[lane] = 0;
+    tiles_done[lane] = 0;
+    tiles_loaded[lane] = 2;
+    lane_hold[lane] = second_load;
+
+    // Send the block and find edge 0
+    input_index = block_first_beat[block];
+    input_limit = block_first_beat[block] + block_beats[block];
+    last_beat = input_limit - 1;
+    do
+      @(posedge clk);
+    while (!(input_taken && input_index == last_beat));
+    #(period_ns / 4.0);
+    edge_zero = core_cycle;
+
+    // Offer the command for exactly one edge
+    @(negedge clk);
+    while (core_cycle < edge_zero + longint'(offset) - 1)
+      @(negedge clk);
+    ctx_in_data = {59'd0, 1'(lane), second_load ? OpLoad : OpSave};
+    ctx_in_valid = 1'b1;
+    if (!ctx_in_ready)
+      fail($sformatf("context: ctx_in_ready low at edge %0d after the last beat of the block for idle lane %0d", offset, lane));
+    @(negedge clk);
+    ctx_in_valid = 1'b0;
+    note_progress();
+
+    if (!second_load) begin
+      // The save returns image A as loaded or as the tile leaves it
+      fork
+        save_words(lane, ImageLoad, 0, ImageSave, 0, TileWaitCycles, tile_first);
+        begin
+          wait_tiles(lane, 1, "the tile of its block");
+          lane_hold[lane] = 1'b1;
+        end
+      join
+      command_first = !tile_first;
+
+      // A lane codes at most one symbol a cycle, so no tile of the block ends sooner
+      if (tile_first && save_first_cycle + 1 - edge_zero < longint'(symbol_count[lane] / 2))
+        fail($sformatf("context: lane %0d save at edge %0d returned the tile's final image, but its first word left at edge %0d, before a tile of %0d symbols can end",
+                       lane, offset, save_first_cycle + 1 - edge_zero, symbol_count[lane] / 2));
+      if (tile_first)
+        $display("context: lane %0d save at edge %0d: tile first, first word at edge %0d, the save matches the %s",
+                 lane, offset, save_first_cycle + 1 - edge_zero, source_text(ImageSave, lane, 0));
+      else
+        $display("context: lane %0d save at edge %0d: command first, first word at edge %0d, the save matches the %s with counters cleared, tile coded after",
+                 lane, offset, save_first_cycle + 1 - edge_zero, source_text(ImageLoad, lane, 0));
+    end else begin
+      // The first byte beat shows the image that the tile used
+      fork
+        load_words_held(lane, ImageLoad, 1, TileWaitCycles, cycles, first_edge);
+        begin
+          logic [36:0] beat;
+          longint start;
+          start = core_cycle;
+          while (!lane_valid[lane]) begin
+            if (core_cycle - start > TileWaitCycles)
+              fail($sformatf("context: lane %0d sends no byte beat in %0d cycles after a load at edge %0d; %s",
+                             lane, TileWaitCycles, offset, state_text()));
+            @(negedge clk);
+          end
+          beat = {lane_last[lane], lane_keep[lane], lane_data[lane]};
+          on_b = beat_matches(lane, image_b_beat, beat);
+          if (!on_b && !beat_matches(lane, 0, beat))
+            fail($sformatf("context: first byte beat of lane %0d after a load at edge %0d is data %08h keep %b last %b, from neither image A nor image B",
+                           lane, offset, beat[31:0], beat[35:32], beat[36]));
+          if (on_b) begin
+            out_index[lane] = image_b_beat;
+            tiles_done[lane] = 1;
+          end
+          lane_hold[lane] = 1'b0;
+          wait_tiles(lane, int'(on_b) + 1, "the tile of its block");
+          lane_hold[lane] = 1'b1;
+        end
+      join
+
+      // Image B stays in the banks as loaded, or as the tile leaves it
+      ctx_offer({59'd0, 1'(lane), OpSave}, CommandWaitCycles, $sformatf("save of lane %0d after the load", lane));
+      save_words(lane, on_b ? ImageSave : ImageLoad, 1, -1, 0, CommandWaitCycles, tile_first);
+      command_first = on_b;
+      if (on_b)
+        $display("context: lane %0d load at edge %0d: command first, tile coded on image B, the save matches the %s",
+                 lane, offset, source_text(ImageSave, lane, 1));
+      else
+        $display("context: lane %0d load at edge %0d: tile first on image A, image words taken from edge %0d in %0d cycles, the save matches the %s with counters cleared",
+                 lane, offset, first_edge - edge_zero, cycles, source_text(ImageLoad, lane, 1));
+    end
+
+    // Hold the lane output so that a second tile from the one block shows
+    repeat (QuietCycles) begin
+      @(negedge clk);
+      if (lane_valid[lane])
+        fail($sformatf("context: lane %0d offers a byte beat after the one tile of its block ended, %s at edge %0d",
+                       lane, second_load ? "load" : "save", offset));
+    end
+    expect_symbols[lane] += longint'(symbol_count[lane] / 2);
+    expect_tiles[lane] += 1;
+    reg_read_expect(RegTiles, 32'hffff << (16 * lane), 32'(expect_tiles[lane]) << (16 * lane),
+                    $sformatf("TILES after one block for lane %0d", lane));
+    reg_read_expect(symbols_register(lane), '1, 32'(expect_symbols[lane]), $sformatf("SYMBOLS after one block for lane %0d", lane));
+    lane_hold[lane] = 1'b0;
+  endtask
+
+  task automatic tile_start_races();
+    int orders [2][2];
+    configure(0, ReadyAlways, ReadyAlways, 0);
+    restart_case();
+    case_running = 1'b1;
+    input_limit = 0;
+    input_enable = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (tile_count[lane] != 2 || tile_blocks[lane][0] != 1 || tile_blocks[lane][1] != 1)
+        fail($sformatf("context: case %s does not hold two one-block tiles on lane %0d", case_name, lane));
+      for (int load = 0; load < 2; load++) begin
+        string command;
+        command = "save";
+        if (load)
+          command = "second load";
+        orders[lane][load] = 0;
+        $display("context: pass %0d, case %s, lane %0d %s taken at edges 1 to %0d after the last beat of a 4x4 tile",
+                 6 + 2 * lane + load, case_name, lane, command, RaceEdges);
+        for (int offset = 1; offset <= RaceEdges; offset++) begin
+          bit command_first;
+          race_tile_start(lane, 1'(load), offset, command_first);
+          orders[lane][load] += int'(command_first);
+        end
+      end
+    end
+    case_running = 1'b0;
+    check_registers();
+    for (int lane = 0; lane < 2; lane++)
+      $display("context: lane %0d command first at %0d of %0d edges for the save and %0d for the load, tile first at the rest",
+               lane, orders[lane][0], RaceEdges, orders[lane][1]);
+  endtask
+
   task automatic test_context();
     int coding;
     int waiting;
@@ -1782,6 +1963,11 @@ module esker_ec_tb;
       load_case();
       held_save(held);
     end
+
+    // Race commands against a tile start
+    case_name = StartCase;
+    load_case();
+    tile_start_races();
   endtask
 
   // Ring accesses
