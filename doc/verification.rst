@@ -195,14 +195,17 @@ text given.
 Coverage and mutants
 --------------------
 
-The sign-off tool's coverage and mutant checks run in CI. With the frozen
-RTL (commit c36cb2d) and its bench, the run ``signoff run --only
-lock,design,bench,coverage,mutants`` passed every check. The bench reached
-99.0% of lines (1,584 of 1,600) and 99.4% of branches (806 of 811), and
-caught 27 of 30 mutants over all modules (bar 26) and 19 of 20 in control
-logic (bar 14). Two more mutants of the draw were proved equivalent and one
-was set aside by the tool's rule, and each was redrawn. The run took 5
-minutes on 4 threads, of which the mutants took 302 seconds.
+The sign-off tool's coverage and mutant checks run in CI. With the RTL of
+the context port repair and its bench, the run ``signoff run --only
+lock,design,bench,coverage,mutants`` (``make function``, 4 threads, on a
+machine that was also running two layout flows) passed every check. The
+bench reached 99.0% of lines (1,603 of 1,619) and 99.4% of branches (817
+of 822), and caught 27 of 30 mutants over all modules (bar 26) and 19 of
+20 in control logic (bar 14). Two more mutants of the draw were proved
+equivalent and one was set aside by the tool's rule, and each was
+redrawn. Three of the draw fall in the repaired port (in ``execute_park``,
+``park_take`` and ``words_due``), and each is caught. The mutants took 324
+seconds.
 
 Mutants are drawn from each expression's text. The survivors of that run,
 with the reason that the sign-off bench cannot catch each, are these.

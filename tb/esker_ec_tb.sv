@@ -1851,14 +1851,15 @@ module esker_ec_tb;
     for (int lane = 0; lane < 2; lane++) begin
       if (tile_count[lane] != 2 || tile_blocks[lane][0] != 1 || tile_blocks[lane][1] != 1)
         fail($sformatf("context: case %s does not hold two one-block tiles on lane %0d", case_name, lane));
-      for (int load = 0; load < 2; load++) begin
+      // Race the second load first, so that the lane ends its last race unloaded
+      for (int load = 1; load >= 0; load--) begin
         string command;
         command = "save";
         if (load)
           command = "second load";
         orders[lane][load] = 0;
         $display("context: pass %0d, case %s, lane %0d %s taken at edges 1 to %0d after the last beat of a 4x4 tile",
-                 6 + 2 * lane + load, case_name, lane, command, RaceEdges);
+                 7 + 2 * lane - load, case_name, lane, command, RaceEdges);
         for (int offset = 1; offset <= RaceEdges; offset++) begin
           bit command_first;
           race_tile_start(lane, 1'(load), offset, command_first);

@@ -1,0 +1,139 @@
+=========================
+Context port repair
+=========================
+
+Two faults of the context port were found in every revision (A0, B0, C0
+and C1 carry the same port). Both are faults of the RTL against the
+interface ("Context port", "Requests that meet"), which stays as it is.
+
+Faults and causes
+=================
+
+A held save stops the port for the other lane
+----------------------------------------------
+
+Traffic: both lanes loaded; 16x16 blocks alternating lanes, tile A (five
+blocks) on lane 0, tiles B (one block) and C (four blocks) on lane 1; a
+save of lane 0 when lane 0's first byte beat comes out; after tile B's
+last byte beat, a save of lane 1 and a load of lane 1 for tile C. The
+save of lane 0 is taken and held, as documented, and ``ctx_in_ready``
+then stays low, so the save and load of lane 1 are never taken. Lane 1
+holds c1 and c2 and cannot start them, c3 stalls the coefficient stream,
+a5 never reaches lane 0, and lane 0 never goes idle to run its save. No
+port moves again.
+
+Cause: ``execute`` took a load or save only when its lane was not coding,
+and the single input register kept a waiting command with ``in_valid``
+set and ``ctx_in_ready`` held low, so the port took no word for the other
+lane until the coding lane was idle.
+
+A command taken at a tile's start runs beside the tile
+-------------------------------------------------------
+
+A lane that is loaded and idle starts a tile on ``tile_start_ok_sampled``,
+the grant as it stood one edge earlier (``esker_level_pipe.sv``). A
+command for that lane taken at edge 4 after the block's last beat lowers
+``tile_start_ok`` only from that edge, so at edge 5 the lane started its
+tile on the old sample while ``execute``, which looked only at the
+``coding`` register, started the save or load at the same edge. The
+tile's bytes and the saved image then matched neither order. For a load,
+the ready look-ahead (``command_ready`` from ``coding_next``) also let the
+first image word in at edge 5.
+
+Repair
+======
+
+In ``esker_ctx_port.sv``:
+
+* A save of a coding lane moves from the input register to a waiting slot
+  of its own (``park_valid``, ``park_lane``). While it waits, the port
+  raises ``ctx_in_ready`` for a word that is not a command for the waiting
+  save's lane, so a command for the other lane is taken and served, and
+  keeps it low otherwise. The waiting save starts once its lane is idle and
+  no command from the input register starts at that edge. The waiting slot
+  holds the lane's grant low and keeps the port's gate open, and
+  ``STATUS`` bit 4 reads it as a command waiting.
+* No load or save starts at an edge at which its lane starts a tile
+  (``tile_start``), so the tile goes first and the command waits for its
+  end.
+* The first image word that the look-ahead lets in at that edge is kept in
+  a one-word skid register (``skid_valid``, ``skid_data``) and moved into
+  the input register when the load starts; ``ctx_in_ready`` falls at the
+  edge that fills it.
+* A command with a reserved ``op`` is dropped in any command state.
+
+A load of an idle lane still takes 897 cycles, a save still raises
+``ctx_out_valid`` at the fourth edge after its command (or after its lane
+goes idle), and the workload run still gives 1.9939 symbols a cycle.
+C0's patch (``c0/rtl.patch``) takes the lane and the start of its
+registered save read from the command that starts, which may be the
+waiting save.
+
+A load of a coding lane still holds ``ctx_in`` until its lane is idle,
+because its 896 image words follow its command on ``ctx_in`` and the port
+has nowhere to keep them. While it waits, no command for the other lane
+can be taken. A command behind a waiting save of its own lane waits the
+same way.
+
+Bench runs
+==========
+
+The context run (``+test=context``) gains two groups of passes after its
+tile turn, on cases that the model generates for them
+(``held_save0``, ``held_save1``, ``tile_start``); the bench keeps its
+twelve runs.
+
+* Held save, on each lane (cases ``held_save0`` and ``held_save1``): the
+  traffic above, with every tile's bytes, the other lane's save of tile B,
+  its load of tile C and the saves checked against the case files, and a
+  failure if a command is not taken within 5,000 cycles.
+* Tile start race, on each lane, for a save and for a second load (case
+  ``tile_start``): the command is offered for the single edge K after the
+  last beat of a one-block tile, for K from 1 to 10. The tile's bytes and
+  the saved image must match one order exactly (command first, or tile
+  first), the block must make one tile (``TILES`` and ``SYMBOLS`` read
+  after the output is held 300 cycles), and in the tile-first order the
+  first saved word may not leave before the tile can have ended.
+
+On the unrepaired port, with each pass run alone (K = 4 for the races)::
+
+   held save, lane 0      save of lane 1 after tile B, with the save of lane 0 held, not taken in 5000 cycles, ctx_in_ready low
+   held save, lane 1      save of lane 0 after tile B, with the save of lane 1 held, not taken in 5000 cycles, ctx_in_ready low
+   save race, lane 0      lane 0 beat 0 (tile 0): got data ffff7750 ..., expected data dc2bf74e
+   load race, lane 0      context: first byte beat of lane 0 after a load at edge 4 is data 08ce75d1 ..., from neither image A nor image B
+   save race, lane 1      context: saved word 7 of lane 1 is a1fb7affac17e41a, neither 000000000010f0c0 from the load image ... nor 00000000000fe1c1 from the saved image ...
+   load race, lane 1      lane 1 beat 1 (tile 0): got data 7b950b2c ..., expected data e83c5c28
+
+and the whole bench fails in the context run alone. With the repair all
+twelve runs pass: in the held passes the other lane's save and load are
+taken while the save waits, and the load takes 897 cycles; in the races
+the command goes first for K = 1 to 3 and the tile for K = 4 to 10, on
+both lanes. The bench's simulation time rose from 3.15 to 3.61 s, and the
+context run from 58,169 to about 193,600 cycles.
+
+C1's bench codes its own cases after the context run's passes. With the
+load races last, lane 1 was left loaded with image B, and C1's next case
+(``c1/image``), which sends its blocks before its loads, started on that
+image (``lane 1 tile 0 codes otherwise than with its contexts clamped``).
+Each lane now races its second load before its save, so that it ends its
+last race unloaded.
+
+Weaknesses
+----------
+
+* A 4x4 tile writes most of its CDF words long before a save starting at
+  word 0 reads them, so a save that overlapped the tile could still return
+  the tile's final image and pass as the tile-first order. The only guard
+  there is the earliest time the first saved word may leave. On the
+  unrepaired port, lane 0's save race showed only as wrong bytes.
+* In the load race at K = 4 to 10, the repaired port takes the first image
+  word into its skid register while the tile codes, and the other 895 after
+  the tile. The interface says that no word of a load is taken before its
+  lane is idle. The outcome is right, so the bench does not fail on it.
+* While a save waits for its lane, the port raises ``ctx_in_ready`` to
+  take a command for the other lane, where the interface's "Context port"
+  says the ready stays low until the lane is idle and, after a save
+  command, until its last word is taken.
+* The held passes depend on the case's timing. Each fails with its own
+  message if the timing it needs is lost, and the 5,000-cycle bound on
+  taking a command is the bench's own.
