@@ -412,7 +412,9 @@ field to C0, and makes C1, a metal-only change on C0's final database that
 limits out-of-range descriptor contexts and adds ``ERRORS`` bit 3. It was
 reviewed against the project and the sign-off command's notes before work
 began (S1 to S8). R29 to R32 were found while the change was specified,
-R33 while it was routed, R34 and R35 while its release run was prepared.
+R33 while it was routed, R34 and R35 while its release run was prepared,
+and R36 and R37, in the context port that every revision carries, after
+release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -555,3 +557,26 @@ R33 while it was routed, R34 and R35 while its release run was prepared.
      - Four copies of C0's and C1's RTL and bench made at once, each
        passing with the files unchanged, and a broken RTL patch stopping
        the copy with no folder left behind.
+   * - R36
+     - A save of a coding lane held ``ctx_in_ready`` low until its lane
+       was idle, so a command for the other lane was never taken. With
+       blocks alternating lanes, a lane waiting for its load stalls the
+       stream, the coding lane never gets its last block, and both lanes
+       hang.
+     - high
+     - A waiting save leaves the input register for a slot of its own, and
+       the port takes a word for the other lane while it waits.
+     - The context run's held-save passes on each lane (bytes, saved words
+       and the other lane's save and load), which fail on the unrepaired
+       port.
+   * - R37
+     - A lane starts a tile on the grant it sampled a cycle earlier, so a
+       load or save taken one edge before the start began at the same edge
+       as the tile, and the tile's bytes and the saved image matched
+       neither order.
+     - high
+     - No load or save starts at an edge at which its lane starts a tile;
+       the first image word already let in by the ready look-ahead is kept
+       in a skid register until the load starts.
+     - The context run's tile start races at edges 1 to 10 on each lane,
+       for a save and a second load, which fail on the unrepaired port.
