@@ -254,7 +254,8 @@ C0
 
 C0 runs the same bench on its patched RTL (``make -f Makefile -f c0.mk
 c0-function``), which passed its 12 runs at 1.9939 symbols a cycle, with
-99.01% of lines and 99.39% of branches covered. The mutant check caught 28
+99.02% of lines (1,610 of 1,626) and 99.40% of branches (823 of 828)
+covered on the RTL of the context port repair. The mutant check caught 28
 of 30 mutants over all modules and 19 of 20 in control logic. Its survivors
 are the lane 1 gate enable stuck at 1, lane 1's packer ``busy`` inverted
 and lane 1's ``code_closing`` stuck at 0, of the same kinds as above and
@@ -389,3 +390,7 @@ bench on C0's RTL with C0's revision. There the eight runs with additions
 fail, each with its own check's message, and the four others pass. The
 faults check of ``signoff/esker_ec_c1.toml`` plants five faults in C1's
 change, each caught by one run with its own line (``runs/c1_function.rst``).
+On the RTL of the context port repair, ``make c1-function`` passed its 12
+runs with 99.02% of lines (1,613 of 1,629) and 99.40% of branches (827 of
+832) covered, and caught 28 of 30 mutants and 19 of 20 in control logic,
+with C0's survivors.
