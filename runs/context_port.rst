@@ -137,3 +137,44 @@ Weaknesses
 * The held passes depend on the case's timing. Each fails with its own
   message if the timing it needs is lost, and the 5,000-cycle bound on
   taking a command is the bench's own.
+
+Layout of the repaired RTL
+==========================
+
+One ``make signoff`` (A0 and B0) and one ``make signoff-c0`` (C0 and C1)
+were started side by side at 21:18 in clean clones of ``28e953c``, with
+the route holder, at the pinned thread counts. Each clone was brought
+forward to later commits of the run while it ran; the commits in between
+change only the bench, the model's cases, the documents, C1's patch
+sources and C1's sign-off configuration, none of which a stage before
+C1's patch reads. On this machine every stage takes 2.5 to 3 times as
+long as in release 2.0's runs.
+
+A0's detailed route took 59 minutes and peaked at 23.4 GB, with no
+marker after its eighth iteration; its routed base gave -2.9 ps of setup
+and -3.7 ps of hold on the sign-off parasitics, and the timing ECO
+repaired them (+18.2 ps and +5.2 ps on its estimates) with 48 cells
+added, 1 removed and 1 resized, and rerouted to no marker.
+
+C0's detailed route took 82 minutes, 28 of them held, peaking at 23.6 GB,
+with no marker. Its routed base gave -51.0 ps of setup at SS, against
+-4.3 ps in the working build of the spares, on the clock gating check of
+lane 1's clock gate, and the timing ECO found no move for it
+(``RSZ-0062 Unable to repair all setup violations``)::
+
+   path u_ctx.lane_coding[1]$_SDFF_PP0_/QN   SDFHx1_ASAP7_75t_L   679.3 ps at (288.0, 41.6)
+   path _89306_/Y                            OR4x2_ASAP7_75t_SL   809.5 ps at (170.7, 41.3)
+   path _89308_/Y                            AO221x2_ASAP7_75t_SL 943.7 ps at (287.1, 42.9)
+   path _90774_/Y                            OA21x2_ASAP7_75t_SL 1099.4 ps at (129.9, 34.6)
+   path _90775_/Y                            OR5x2_ASAP7_75t_SL  1265.5 ps at (287.8, 21.6)
+   path g_lane[1].u_gate.u_cell/ENA          ICGx1_ASAP7_75t_R   1333.2 ps at (191.1, 31.6)
+   path_positions: slack -54.1 ps
+
+(``scripts/path_positions.tcl`` on C0's routed base, placement
+estimates.) The enable runs from the context port's ``coding`` flop at the
+east end four times across 100 to 160 um of the strip, between gates
+placed by the port and by lane 1's units, through eight wire repeaters.
+The enable is an OR of the lane's busy terms and of the port's terms
+(``tile_start_ok`` with a waiting block, bank writes and reads), which the
+flat synthesis interleaves, so each gate sits between inputs from both
+ends. A0, from the same RTL, placed it well enough that the ECO closed it.
