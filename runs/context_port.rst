@@ -157,9 +157,9 @@ repaired them (+18.2 ps and +5.2 ps on its estimates) with 48 cells
 added, 1 removed and 1 resized, and rerouted to no marker.
 
 C0's detailed route took 82 minutes, 28 of them held, peaking at 23.6 GB,
-with no marker. Its routed base gave -51.0 ps of setup at SS, against
--4.3 ps in the working build of the spares, on the clock gating check of
-lane 1's clock gate, and the timing ECO found no move for it
+with no marker. Its routed base gave -51.0 ps of setup at SS, on the clock
+gating check of lane 1's clock gate, against a worst -0.2 ps at the same
+stage in the clean run of the unrepaired RTL at ``667e16e``, and the timing ECO found no move for it
 (``RSZ-0062 Unable to repair all setup violations``)::
 
    path u_ctx.lane_coding[1]$_SDFF_PP0_/QN   SDFHx1_ASAP7_75t_L   679.3 ps at (288.0, 41.6)
@@ -178,3 +178,17 @@ The enable is an OR of the lane's busy terms and of the port's terms
 (``tile_start_ok`` with a waiting block, bank writes and reads), which the
 flat synthesis interleaves, so each gate sits between inputs from both
 ends. A0, from the same RTL, placed it well enough that the ECO closed it.
+
+C0's sign-off run under ``--release`` (``make signoff-c0-run``) failed on
+that path alone (``FAIL slack 35 of 36 items passed``), so C0 is not
+signed off, and neither can C1 be, whose base layers are C0's. The repair
+for the next run is to keep the enable's gates from straddling the strip,
+which the timing ECO cannot do on a routed database.
+
+C1's patch resolved every source named in ``eco/c1_patch.tcl`` on C0's
+new final database and took its 27 spares from islands 0, 2, 6, 15, 31,
+36 and 40: the event register on ``spare_2_SDFHx1_1`` and ``ERRORS`` bit 3
+on ``spare_40_SDFHx1_0``, the free spare flops nearest their sources, not
+the working build's ``spare_0_SDFHx1_0`` and ``spare_41_SDFHx1_0``. C1's
+frozen exception names those two. Its routing rounds waited behind B0's
+first ECO round in the route holder.

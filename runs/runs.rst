@@ -361,6 +361,30 @@ A dash marks a figure that the run did not reach.
      - -
      - 0 (router; markers as in the working build)
      - stages 2.5 to 3 times as long as in 2.0's runs; detailed route 65.7 min, 23.6 GB
+   * - ``make signoff`` of the repaired context port, clean clone of ``28e953c``, A0
+     - A0 final database; ``--release`` run: 29 checks pass, record fails on the moved figures; project checks fail on the committed bump feed points; B0's rounds still running when stopped
+     - +17.9
+     - 0
+     - +5.5
+     - 0
+     - 0 (router), DRC check passes
+     - 50,565 cells at synthesis, 54,074 placed, 54.7% routed; die 335.34 x 86.4 um; 154.5 mW
+   * - ``signoff run signoff/esker_ec.toml --record`` on that A0 database, at ``5d9a7da``
+     - A0_RECORD_ROW
+     - +17.9
+     - 0
+     - +5.5
+     - 0
+     - 0 (router), DRC check passes
+     - the bench with the context port passes
+   * - ``make signoff-c0`` of the repaired context port, clean clone of ``28e953c``
+     - C0 final database; ``--release`` run fails slack (35 of 36 items); C1's patch takes 27 spares, its routing rounds held behind B0's
+     - -51.0 (C0, lane 1 clock gate enable)
+     - -51.0
+     - +5.3 (ECO estimate)
+     - 0
+     - 0 (router)
+     - the enable's gates straddle the strip four times; the timing ECO finds no move
 
 Records
 -------
@@ -405,3 +429,6 @@ Records
   round by round, with the wiring by layer.
 * ``release_2_1.rst``: what ``make signoff`` reads against ``v2.0``, and
   the clean runs toward release 2.1.
+* ``context_port.rst``: the context port's two faults, their repair, the
+  bench passes that fail before it and pass after, and the first layout
+  runs of the repaired RTL.
