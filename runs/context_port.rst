@@ -156,6 +156,59 @@ and -3.7 ps of hold on the sign-off parasitics, and the timing ECO
 repaired them (+18.2 ps and +5.2 ps on its estimates) with 48 cells
 added, 1 removed and 1 resized, and rerouted to no marker.
 
+A0's release sign-off run (``make signoff-a0-run``, with the bench as it
+stood at ``28e953c``) passed 29 checks and failed the record check on the
+figures that the change moves::
+
+   cell_area_um2 | 7368.7, recorded as 7195.2 (within 144)
+   excepted_endpoints | 1197, recorded as 1131 (within 0.02)
+   wire_length_um | 3.9286e+05, recorded as 3.8225e+05 (within 7.64e+03)
+
+and its project checks failed on the bump feed points alone
+(``signoff/esker_ec.bumps.toml differs from the floorplan's bumps``): the
+304 more synthesized cells widen the core at 52% utilization, the die is
+335.34 x 86.4 um (28,973.4 um2) against 334.2 x 86.4 um, and the feed
+points of the rails move with it. With the feed points written anew
+(``5d9a7da``), ``signoff run signoff/esker_ec.toml --record`` on the same
+database, with the bench of the repair, printed ``SIGNOFF PASS esker_ec:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, record`` and
+recorded A0's figures. Against release 2.0's A0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 2.0
+     - repaired RTL
+   * - Setup, func, SS / TT / FF (ps)
+     - +0.4 / +184.4 / +275.6
+     - +17.9 / +192.9 / +271.8
+   * - Setup, shift, SS / TT / FF (ps)
+     - +546.9 / +707.8 / +798.1
+     - +510.8 / +695.7 / +799.2
+   * - Hold, SS / TT / FF (ps)
+     - +14.7 / +8.9 / +2.0
+     - +20.1 / +11.0 / +5.5
+   * - ``clk`` port registers, SS / TT / FF (ps)
+     - 53.2 / 39.5 / 32.4
+     - 36.0 / 25.2 / 19.2
+   * - Cells, synthesized / placed
+     - 50,261 / 53,037
+     - 50,565 / 54,074
+   * - Die
+     - 334.2 x 86.4 um
+     - 335.34 x 86.4 um
+   * - Power at TT (clock tree)
+     - 152.5 mW (7.6)
+     - 154.5 mW (9.5)
+   * - IR drop, VDD / VSS
+     - 1.89% / 1.73%
+     - 1.79% / 1.73%
+
+The clock tree's share of the power rose from 7.6 to 9.5 mW, which is not
+examined yet.
+
 C0's detailed route took 82 minutes, 28 of them held, peaking at 23.6 GB,
 with no marker. Its routed base gave -51.0 ps of setup at SS, on the clock
 gating check of lane 1's clock gate, against a worst -0.2 ps at the same

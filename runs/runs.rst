@@ -370,7 +370,7 @@ A dash marks a figure that the run did not reach.
      - 0 (router), DRC check passes
      - 50,565 cells at synthesis, 54,074 placed, 54.7% routed; die 335.34 x 86.4 um; 154.5 mW
    * - ``signoff run signoff/esker_ec.toml --record`` on that A0 database, at ``5d9a7da``
-     - A0_RECORD_ROW
+     - SIGNOFF PASS (29 checks; record not applicable when recording), figures recorded in ``runs/signoff.csv``
      - +17.9
      - 0
      - +5.5

@@ -3,19 +3,19 @@ esker_ec,bench_cycles,27360
 esker_ec,bench_symbols_per_cycle,1.9939
 esker_ec,bench_workload_end_ns,27813.9
 esker_ec,bench_workload_start_ns,2371.3
-esker_ec,cell_area_um2,7195.24
-esker_ec,core_area_um2,27077
-esker_ec,die_area_um2,28875.4
-esker_ec,excepted_endpoints,1131
+esker_ec,cell_area_um2,7368.67
+esker_ec,core_area_um2,27170.1
+esker_ec,die_area_um2,28973.4
+esker_ec,excepted_endpoints,1197
 esker_ec,exceptions,34
-esker_ec,hold_slack_ns,0.002028
+esker_ec,hold_slack_ns,0.005514
 esker_ec,max_delays_ns,1.1
 esker_ec,period_ns,1.111
-esker_ec,power_mw,152.451
-esker_ec,setup_slack_ns,0.000379
-esker_ec,synth_cells,50261
-esker_ec,timed_endpoints,32329
-esker_ec,wire_length_um,382249
+esker_ec,power_mw,154.478
+esker_ec,setup_slack_ns,0.017881
+esker_ec,synth_cells,50565
+esker_ec,timed_endpoints,32597
+esker_ec,wire_length_um,392861
 esker_ec_b0,bench_cycles,27360
 esker_ec_b0,bench_symbols_per_cycle,1.9939
 esker_ec_b0,bench_workload_end_ns,27813.9
