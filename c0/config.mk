@@ -27,6 +27,11 @@ export FOOTPRINT_TCL = $(PROJECT_DIR)/c0/floorplan.tcl
 export ESKER_REVISION_CELLS = 32
 
 # Placement
+# The timing-driven placer times each lane clock gate's enable against the
+# early clock that the gate gets from the tree (c0/global_place.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/c0/global_place.tcl
+export ESKER_GATE_SKEW = 300
+
 # Spare islands are built after global placement and join the scan chains,
 # which the hook stitches then, and are fixed after detailed placement.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/c0/spares.tcl
