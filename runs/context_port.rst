@@ -245,3 +245,61 @@ on ``spare_40_SDFHx1_0``, the free spare flops nearest their sources, not
 the working build's ``spare_0_SDFHx1_0`` and ``spare_41_SDFHx1_0``. C1's
 frozen exception names those two. Its routing rounds waited behind B0's
 first ECO round in the route holder.
+
+Second runs
+===========
+
+A0's release run
+----------------
+
+``make signoff-a0-run`` (``--release``) on the same final database, in the
+clone of the first runs brought forward to ``cfb1f00`` (the recorded
+figures and the new bump feed points), printed ``SIGNOFF PASS esker_ec:
+30 passed; not applicable: frozen, antenna, rebuilt, levels`` in 30
+minutes at 6 threads, with ``PASS record 19 of 19 items``, and then
+``project checks a0: PASS`` and ``make signoff-a0-run: PASS``. Its
+figures are the recorded ones: setup +17.9 / +192.9 / +271.8 ps at SS /
+TT / FF, hold +20.1 / +11.0 / +5.5 ps, 154.5 mW at TT, IR drop 1.80%,
+54,074 placed cells, 7,368.7 um2 of cells at 54.7% utilization, no DRC
+violation, 1.9939 symbols a cycle, 99.0% of lines and 99.4% of branches,
+27 of 30 and 19 of 20 mutants. The project checks' clock transition is
+at most 70.4 ps at SS (``clkbuf_leaf_12_ring_clk/A``), against the limit
+of 80 ps.
+
+C0's lane gate enables at placement
+-----------------------------------
+
+The flow's clock tree step showed where C0's enable was lost. Its timing
+repair after the tree started from -337.2 ps of setup at SS, on lane 1's
+gate enable, and ended at -63.5 ps; A0's started from -205.2 ps on the
+same endpoint and ended at +0.2 ps. At global placement, on the same
+database and the floorplan's constraints, the endpoint had +59.8 ps:
+with ideal clocks the gate, which stands at the top of the tree and is
+clocked 0.20 to 0.22 ns after ``clk`` at SS, is timed as if it were
+clocked with the registers that drive its enable, which the tree clocks
+0.42 to 0.59 ns after ``clk``. The timing-driven placer therefore saw no
+reason to keep the enable's gates together.
+
+``c0/global_place.tcl``, C0's hook before global placement, gives the two
+lane gates' clock pins 300 ps less ideal latency than every register, in
+the placer's session only. Timed so on the old C0 placement, lane 1's
+enable had -240.2 ps and lane 0's -75.3 ps. A run of C0 from synthesis
+with the hook, at the pinned thread counts, in the clone of the first
+runs (variant ``c0x``, the same synthesized netlist to the byte), gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Stage, lane 1's gate enable at SS
+     - first run
+     - with the hook
+   * - After global placement, with the hook's latencies
+     - -240.2 ps
+     - -18.2 ps
+   * - After the tree, before repair (worst of the block)
+     - -337.2 ps
+     - -129.7 ps
+   * - After the tree's timing repair (worst of the block)
+     - -63.5 ps
+     - +1.2 ps
