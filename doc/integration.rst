@@ -4,8 +4,8 @@ Esker-EC integration
 Esker-EC (``esker_ec``) is the AV1 coefficient entropy encoder of an encode
 pipe. It range-codes quantized transform blocks into two independent AV1
 tiles, one on each lane, at one symbol per lane per cycle on a 900 MHz core
-clock. It is a flat ASAP7 hard block of 53,037 placed standard cells and 20
-SRAM macros in a strip of 334.206 x 86.4 um (release 2.0).
+clock. It is a flat ASAP7 hard block of 54,074 placed standard cells and 20
+SRAM macros in a strip of 335.34 x 86.4 um (A0, ``runs/context_port.rst``).
 Coefficients from the quantizer enter at the west edge, coded bytes and the
 context port leave at the east edge, and a register ring on a second clock
 passes through from west to east. The block is signed off at A0, and B0 is
@@ -41,7 +41,7 @@ counted twice. The TT session also writes the LEF, the netlist and the
 functional SDC, with the driving cells, and a session of its own writes the
 shift SDC. The three SPEF files are one extraction, as the kit has one set
 of RC rules. The ``area`` of each Liberty view is the outline area,
-28,875.4 um2, the same as the LEF's size.
+28,973.4 um2, the same as the LEF's size.
 
 Margins in the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,7 +132,7 @@ early library, and a missing view stops the check.
 Outline and pins
 ----------------
 
-The die is 334.206 x 86.4 um, with the core inset by 2.16 um on every side.
+The die is 335.34 x 86.4 um, with the core inset by 2.16 um on every side.
 The north and south edges abut the motion-search array and the
 reconstruction filter and carry no pins. The LEF and the final database
 agree: all 437 signal pins lie on the west edge (197) and the east edge
@@ -141,7 +141,7 @@ is an M4 shape of 0.084 x 0.024 um at the die edge, and adjacent pins are
 0.096 um apart. The flow allows M6 for pins too, but none was put there.
 
 Route nothing over the block. The abstract obstructs M1 to M9 over its
-full width from y = 0.043 um to 84.794 um, and the 1.6 um strip above that
+full width from y = 0.037 um to 85.919 um, and the 0.48 um strip above that
 holds no metal in the GDS. The macros and their 2 um halos lie inside the core.
 
 In the table, y is the height above the south die edge. Buses are in bit

@@ -266,6 +266,19 @@ violation, 1.9939 symbols a cycle, 99.0% of lines and 99.4% of branches,
 at most 70.4 ps at SS (``clkbuf_leaf_12_ring_clk/A``), against the limit
 of 80 ps.
 
+``make view-set`` and ``make readback-set`` for A0 (``VIEW_NAME=a0``,
+``VIEW_VARIANT=eco``) on that database and run then wrote its views and
+read them back: ``readback a0: PASS``, with the flat block's outputs equal
+to the sign-off run's at SS, TT and FF and 44 of 44 interface rows of the
+views within tolerance (10 at SS, 22 at TT, 12 at FF), no port more than
+1.0 ps optimistic. The LEF is 335.34 x 86.4 um, each Liberty view's area
+28,973.4 um2. Its obstructions cover M1 to M9 from y = 0.037 to 85.919 um,
+against 0.043 to 84.794 um in release 2.0: the GDS's metal fill now
+reaches 85.914 um on M2 and 85.919 um on M3 (a klayout scan of the merged
+GDS, layer by layer), which is not examined further. The tree holds 1,111
+clock buffers and inverters, against 883 in release 2.0's A0, for 9.5 mW
+against 7.6 mW; that is not examined either.
+
 C0's lane gate enables at placement
 -----------------------------------
 
