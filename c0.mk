@@ -51,7 +51,10 @@ c0-gds: c0-place
 # As A0's: the sign-off command's slack check extracts the routed database,
 # and flow/eco.tcl repairs on those parasitics in the c0_eco variant. It
 # repairs a copy with the spare flops released, since hold repair buffers
-# scan inputs, and the final report marks them again.
+# scan inputs, and the final report marks them again. The two lane clock
+# gates take the super-low-threshold ICGx1 first (c0/lane_gates.tcl), which
+# the repair may not choose, since every ICG is on the don't-use list.
+C0_LANE_GATE ?= ICGx1_ASAP7_75t_SL
 C0_CONFIG := signoff/esker_ec_c0.toml
 C0_ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/c0_eco
 C0_PRE_ECO_OUT := $(BUILD)/signoff/c0_pre_eco
@@ -65,6 +68,8 @@ c0-eco: c0-gds
 	cp $(C0_RESULTS)/5_route.sdc $(C0_ECO_RESULTS)/6_1_fill.sdc
 	ESKER_RELEASE_ODB=$(C0_RESULTS)/6_final.odb ESKER_RELEASED_ODB=$(C0_ECO_RESULTS)/6_eco_start.odb \
 		openroad -exit -no_init -threads 1 c0/release_spares.tcl
+	ESKER_GATE_ODB=$(C0_ECO_RESULTS)/6_eco_start.odb ESKER_LANE_GATE=$(C0_LANE_GATE) \
+		openroad -exit -no_init -threads 1 c0/lane_gates.tcl
 	ESKER_ECO_ODB=$(C0_ECO_RESULTS)/6_eco_start.odb ESKER_ECO_SDC=$(C0_RESULTS)/6_final.sdc \
 	ESKER_ECO_SPEF_SLOW=$(abspath $(C0_PRE_ECO_OUT))/parasitics/SS.spef \
 	ESKER_ECO_SPEF_FAST=$(abspath $(C0_PRE_ECO_OUT))/parasitics/FF.spef \
