@@ -316,3 +316,56 @@ runs (variant ``c0x``, the same synthesized netlist to the byte), gave:
    * - After the tree's timing repair (worst of the block)
      - -63.5 ps
      - +1.2 ps
+   * - After global routing and its repair (worst of the block)
+     - -32.9 ps
+     - +25.1 ps
+   * - Routed, the flow's final report (worst of the block)
+     - -51.0 ps
+     - -14.3 ps
+
+The run's detailed route took 61 minutes at 10 threads, alone on the
+machine, and peaked at 24.2 GB, with no marker. The enable still runs east
+to west and back twice on the routed database, from the port's flops at
+x = 287 um through gates at 183, 288, 134 and 285 um to the gate at 191
+um (``u_ctx.bank_wr_en[1]`` now starts it), since the terms that each gate
+combines stand where their units are; the placer shortened the hops but
+could not remove them. The timing ECO cannot help: every ICG is on the
+don't-use list, and its repair made no move on the first run's path.
+
+Timed on the same routed database and the flow's parasitics, with both
+lane gates swapped from ``ICGx1_ASAP7_75t_R`` to another master of the
+same footprint:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Lane gates
+     - lane 1 enable
+     - lane 0 enable
+     - worst hold
+   * - ``ICGx1_ASAP7_75t_R`` (as routed)
+     - -14.3 ps
+     - +17.1 ps
+     - -1.39 ps
+   * - ``ICGx1_ASAP7_75t_L``
+     - -3.4 ps
+     - +35.7 ps
+     - -1.39 ps
+   * - ``ICGx1_ASAP7_75t_SL``
+     - +3.4 ps
+     - +46.8 ps
+     - -1.38 ps
+   * - ``ICGx2_ASAP7_75t_SL``
+     - +3.5 ps
+     - +45.3 ps
+     - -1.38 ps
+
+With the SLVT gate the enable is the block's worst setup path, at +3.4 ps,
+and no other path gets worse; the hold misses are the routed base's, which
+the ECO repairs. ``c0/lane_gates.tcl`` therefore swaps both lane gates to
+``ICGx1_ASAP7_75t_SL`` in the ECO's start database (``make c0-eco``),
+after checking that size and pin shapes are equal; given ``BUFx2`` it
+fails (``differs from ICGx1_ASAP7_75t_R in size or pins``). The run's
+variant ``c0x`` then became the clone's ``c0``, so that ``make c0-eco``
+and ``make signoff-c0-run`` read it.
