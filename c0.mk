@@ -51,7 +51,10 @@ c0-gds: c0-place
 # As A0's: the sign-off command's slack check extracts the routed database,
 # and flow/eco.tcl repairs on those parasitics in the c0_eco variant. It
 # repairs a copy with the spare flops released, since hold repair buffers
-# scan inputs, and the final report marks them again. The two lane clock
+# scan inputs, and the final report marks them again. If the ECO's detailed
+# route stops on a pin without an access point (DRT-1231) on a net it did
+# not change, the ECO runs again from the same start with those pins' nets
+# routed again from scratch, up to three attempts. The two lane clock
 # gates take the super-low-threshold ICGx1 first (c0/lane_gates.tcl), which
 # the repair may not choose, since every ICG is on the don't-use list.
 C0_LANE_GATE ?= ICGx1_ASAP7_75t_SL
@@ -70,11 +73,22 @@ c0-eco: c0-gds
 		openroad -exit -no_init -threads 1 c0/release_spares.tcl
 	ESKER_GATE_ODB=$(C0_ECO_RESULTS)/6_eco_start.odb ESKER_LANE_GATE=$(C0_LANE_GATE) \
 		openroad -exit -no_init -threads 1 c0/lane_gates.tcl
-	ESKER_ECO_ODB=$(C0_ECO_RESULTS)/6_eco_start.odb ESKER_ECO_SDC=$(C0_RESULTS)/6_final.sdc \
-	ESKER_ECO_SPEF_SLOW=$(abspath $(C0_PRE_ECO_OUT))/parasitics/SS.spef \
-	ESKER_ECO_SPEF_FAST=$(abspath $(C0_PRE_ECO_OUT))/parasitics/FF.spef \
-		$(C0_ORFS) FLOW_VARIANT=c0_eco NUM_CORES=$(ROUTE_CORES) run \
-		RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	pins=$(FLOW_WORK)/objects/asap7/esker_ec/c0_eco/access_pins.txt; \
+	mkdir -p $$(dirname $$pins) && : > $$pins; \
+	for attempt in 1 2 3; do \
+	  stem=6_eco$$([ $$attempt -gt 1 ] && echo _$$attempt); \
+	  ESKER_ECO_ODB=$(C0_ECO_RESULTS)/6_eco_start.odb ESKER_ECO_SDC=$(C0_RESULTS)/6_final.sdc \
+	  ESKER_ECO_SPEF_SLOW=$(abspath $(C0_PRE_ECO_OUT))/parasitics/SS.spef \
+	  ESKER_ECO_SPEF_FAST=$(abspath $(C0_PRE_ECO_OUT))/parasitics/FF.spef \
+	  ESKER_ECO_ACCESS_PINS=$$pins \
+	    $(C0_ORFS) FLOW_VARIANT=c0_eco NUM_CORES=$(ROUTE_CORES) run \
+	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$$stem && break; \
+	  log=$(FLOW_WORK)/logs/asap7/esker_ec/c0_eco/$$stem.log; \
+	  grep -q 'DRT-1231' $$log || exit 1; \
+	  [ $$attempt -lt 3 ] || exit 1; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log >> $$pins; \
+	  echo "c0-eco: attempt $$attempt stopped on pins without access points:"; cat $$pins; \
+	done
 	$(C0_ORFS) FLOW_VARIANT=c0_eco NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report do-gds
 
 # C0 sign-off

@@ -153,6 +153,37 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
+
+# Take up the wires of the nets whose pins an earlier attempt found without
+# an access point
+# The incremental detailed route can stop with DRT-1231 on a pin of a cell
+# that the ECO did not touch, when it rips up that pin's net next to new
+# cells. ESKER_ECO_ACCESS_PINS, if given, names a file of such pins
+# (INSTANCE/PIN, one a line), which the caller collects from the failed
+# attempt's log; their nets are routed again from scratch.
+if {[info exists ::env(ESKER_ECO_ACCESS_PINS)] && $::env(ESKER_ECO_ACCESS_PINS) ne ""} {
+  set stream [open $::env(ESKER_ECO_ACCESS_PINS)]
+  set access_pins [lsort -unique [split [string trim [read $stream]] "\n"]]
+  close $stream
+  foreach pin_name $access_pins {
+    if {$pin_name eq ""} {
+      continue
+    }
+    set cut [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 952 "ECO: no net on the pin $pin_name."
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+    puts "ECO: [$net getName] routed again for the pin $pin_name"
+  }
+}
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental
 
