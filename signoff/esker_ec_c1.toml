@@ -18,8 +18,8 @@ gds = "$results/6_final.gds"
 start = "$c0/6_final.odb"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-except = ["spare_2_SDFHx1_1", "spare_40_SDFHx1_0", "u_input.error_event[2]$_SDFF_PP0_", "u_regs.errors[3]$_SDFF_PP0_"]
-reason = "C1's two new registers are the spare flops spare_2_SDFHx1_1 and spare_40_SDFHx1_0 of C0, the free spare flops nearest their sources on C0's final database, which eco/c1.tcl takes and renames to C1's register names u_input.error_event[2]$_SDFF_PP0_ and u_regs.errors[3]$_SDFF_PP0_, which changes no mask: each keeps its place, clock pin and leaf in the tree, so the clock tree check sees only the names change. C1 changes only the wiring of M1 to M4 and the vias between them on C0's final database, so every cell, fill cell and clock tree cell stays in place and the masks of M5 to M9 and of the vias above M4 are C0's; ports, pins, pin order and outline are C0's, which are A0's"
+except = ["spare_2_SDFHx1_0", "spare_40_SDFHx1_0", "u_input.error_event[2]$_SDFF_PP0_", "u_regs.errors[3]$_SDFF_PP0_"]
+reason = "C1's two new registers are the spare flops spare_2_SDFHx1_0 and spare_40_SDFHx1_0 of C0, the free spare flops nearest their sources on C0's final database, which eco/c1.tcl takes and renames to C1's register names u_input.error_event[2]$_SDFF_PP0_ and u_regs.errors[3]$_SDFF_PP0_, which changes no mask: each keeps its place, clock pin and leaf in the tree, so the clock tree check sees only the names change. C1 changes only the wiring of M1 to M4 and the vias between them on C0's final database, so every cell, fill cell and clock tree cell stays in place and the masks of M5 to M9 and of the vias above M4 are C0's; ports, pins, pin order and outline are C0's, which are A0's"
 
 # Power on the workload at TT, as C0's
 [[goal]]
