@@ -369,3 +369,21 @@ after checking that size and pin shapes are equal; given ``BUFx2`` it
 fails (``differs from ICGx1_ASAP7_75t_R in size or pins``). The run's
 variant ``c0x`` then became the clone's ``c0``, so that ``make c0-eco``
 and ``make signoff-c0-run`` read it.
+
+C0's timing ECO
+---------------
+
+``make c0-eco`` on that database: the sign-off slack check on the routed
+base failed (setup -14.3 ps at SS on lane 1's enable), ``c0/lane_gates.tcl``
+swapped both lane gates to ``ICGx1_ASAP7_75t_SL``, and the ECO, on the
+sign-off parasitics, started from +3.4 ps of setup and -1.4 ps of hold and
+ended at +18.5 ps and +5.4 ps on its estimates, with 48 cells added (15
+slew buffers, 33 hold buffers) and 3 resized (two of them to a lower
+threshold on lane 0's ``code_width[9]`` path). Its detailed route stopped
+6 minutes in, with ``[ERROR DRT-1231] Pin spare_19_SDFHx1_1/SE does not
+have access point``, on a scan-enable net that the ECO had not changed.
+The second attempt, from the same start database, took up that net's wire
+too (107 nets routed again, against 106) and routed to no marker in 26
+minutes at 10 threads, peaking at 25.7 GB. The attempts were run by hand
+with the recipe's commands, the first as ``make c0-eco`` at ``07b4d99``
+and the second as the loop that ``4cf8b55`` adds to it.
