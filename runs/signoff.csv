@@ -41,7 +41,7 @@ esker_ec_c0,bench_workload_start_ns,2371.3
 esker_ec_c0,cell_area_um2,7805.56
 esker_ec_c0,core_area_um2,27077
 esker_ec_c0,die_area_um2,28875.4
-esker_ec_c0,excepted_endpoints,1133
+esker_ec_c0,excepted_endpoints,1198
 esker_ec_c0,exceptions,34
 esker_ec_c0,hold_slack_ns,0.005149
 esker_ec_c0,max_delays_ns,1.1
@@ -49,7 +49,7 @@ esker_ec_c0,period_ns,1.111
 esker_ec_c0,power_mw,78.1042
 esker_ec_c0,setup_slack_ns,0.014686
 esker_ec_c0,synth_cells,50143
-esker_ec_c0,timed_endpoints,32741
+esker_ec_c0,timed_endpoints,33009
 esker_ec_c0,wire_length_um,389100
 esker_ec_c1,bench_cycles,27360
 esker_ec_c1,bench_symbols_per_cycle,1.9939
