@@ -63,7 +63,11 @@ c1-eco: c1-synth
 	  C1_TOP_LAYER=$(C1_TOP_LAYER) C1_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_route_drc.rpt \
 	  C1_ROUTED_DEF=$(C1_ECO_OBJECTS)/routed.def C1_ROUTE_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt \
 	    $(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
-	    RUN_SCRIPT=$(abspath eco/c1_route.tcl) RUN_LOG_NAME_STEM=6_c1_route_$$round || exit 1; \
+	    RUN_SCRIPT=$(abspath eco/c1_route.tcl) RUN_LOG_NAME_STEM=6_c1_route_$$round || { \
+	    grep -q 'FLW-0961.*, [1-9][0-9]* of them keep-outs' \
+	      $(FLOW_WORK)/logs/asap7/esker_ec/c1_eco/6_c1_route_$$round.log || exit 1; \
+	    [ $$round -lt $(C1_ROUTE_ROUNDS) ] || { echo "C1 routing: router markers on patched nets after $$round rounds"; exit 1; }; \
+	    echo "C1 routing: router markers on patched nets in round $$round, kept out in the next"; continue; }; \
 	  python3 eco/c1_splice.py $(C1_ECO_OBJECTS)/patched.def $(C1_ECO_OBJECTS)/routed.def \
 	    $(C1_ECO_OBJECTS)/patched_nets.txt $(C1_ECO_OBJECTS)/spliced.def || exit 1; \
 	  C1_SPLICED_DEF=$(C1_ECO_OBJECTS)/spliced.def \

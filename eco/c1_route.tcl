@@ -98,16 +98,40 @@ global_route -verbose
 detailed_route -output_drc $::env(C1_ROUTE_DRC) -verbose 1
 
 # Count the router's markers
-set markers 0
+# A marker in the router's own session that touches a patched net, such as
+# a short with a held wire where the patched net reaches a pin, becomes a
+# keep-out for the next round, as a marker that eco/c1_markers.tcl finds in
+# the finished database does; the round then fails.
 set handle [open $::env(C1_ROUTE_DRC)]
-while {[gets $handle line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
+set text [read $handle]
 close $handle
+set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+set markers [llength [regexp -all -inline {violation type:} $text]]
+set found [regexp -all -inline $pattern $text]
+if {[llength $found] / 8 != $markers} {
+  utl::error FLW 963 "Read [expr {[llength $found] / 8}] of $markers markers in $::env(C1_ROUTE_DRC)."
+}
 puts "C1 route: $markers router markers"
 if {$markers > 0} {
-  utl::error FLW 961 "The patched nets route with $markers markers."
+  set micron [$block getDbUnitsPerMicron]
+  set touching 0
+  set out [open $::env(C1_ROUTE_BLOCKS) a]
+  foreach {all kind sources x1 y1 x2 y2 layer} $found {
+    set names [lmap source $sources { string map {\\ {}} [regsub {^net:} $source {}] }]
+    set mine 0
+    foreach name $names {
+      if {[dict exists $patched $name]} {
+        incr mine
+      }
+    }
+    puts "C1 route: $kind on $layer at $x1 $y1 um, [join $names { and }]"
+    if {$mine > 0} {
+      incr touching
+      puts $out "$layer [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]\
+        [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]"
+    }
+  }
+  close $out
+  utl::error FLW 961 "The patched nets route with $markers markers, $touching of them keep-outs for the next round."
 }
 write_def $::env(C1_ROUTED_DEF)
