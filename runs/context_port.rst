@@ -387,3 +387,30 @@ too (107 nets routed again, against 106) and routed to no marker in 26
 minutes at 10 threads, peaking at 25.7 GB. The attempts were run by hand
 with the recipe's commands, the first as ``make c0-eco`` at ``07b4d99``
 and the second as the loop that ``4cf8b55`` adds to it.
+
+C0's release run
+----------------
+
+``signoff run signoff/esker_ec_c0.toml --only constrained,exceptions
+--record`` on the ECO's final database renewed the two C0 figures that the
+repair moves beyond 2% (timed endpoints 33,009 against 32,741, excepted
+endpoints 1,198 against 1,133), and ``make signoff-c0-run``
+(``--release``) on the same database, in 41 minutes at 6 threads beside
+B0's second round and C1's routing, printed ``SIGNOFF FAIL esker_ec_c0
+(not signed off): 30 passed; failed: clocks``, with ``PASS slack 36 of
+36``, ``PASS record 19 of 19`` and ``PASS faults 8 of 8``::
+
+   fail slew/func/TT: 88.286 ps (at most 60), u_ring.flit_first[3]$_DFF_P_/CLK; 3 of 7486 pins over
+   fail slew/shift/TT: 88.286 ps (at most 60), u_ring.flit_first[3]$_DFF_P_/CLK; 3 of 7486 pins over
+
+``clkbuf_leaf_11_ring_clk`` at x = 269.5 um drives five ring registers at
+x = 270 to 289 um and ``u_ring.flit_first[3]`` at x = 196.3 um. C0's tree
+hook (``c0/post_cts.tcl``) had logged ``u_ring.flit_first\[3\]$_DFF_P_
+stays 75.8 um from its leaf clkbuf_leaf_11_ring_clk``: it moves such a
+register only to a leaf within half the distance, and the nearest other
+ring_clk leaf, ``clkbuf_leaf_8_ring_clk``, stood 38.3 um away.
+``c0/rehome.tcl``, which the ECO now sources before its repair, moves a
+register more than 50 um from its leaf to the nearest other leaf of the
+same clock within 50 um; on this database it moves that register alone,
+and the ECO routes both clock nets again. The ECO was run again from its
+start database with it.
