@@ -395,8 +395,8 @@ C0's release run
 --record`` on the ECO's final database renewed the two C0 figures that the
 repair moves beyond 2% (timed endpoints 33,009 against 32,741, excepted
 endpoints 1,198 against 1,133), and ``make signoff-c0-run``
-(``--release``) on the same database, in 41 minutes at 6 threads beside
-B0's second round and C1's routing, printed ``SIGNOFF FAIL esker_ec_c0
+(``--release``) on the same database, at 6 threads beside B0's second
+round and C1's routing, printed ``SIGNOFF FAIL esker_ec_c0
 (not signed off): 30 passed; failed: clocks``, with ``PASS slack 36 of
 36``, ``PASS record 19 of 19`` and ``PASS faults 8 of 8``::
 
