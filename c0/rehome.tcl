@@ -66,8 +66,8 @@ puts "ECO: $rehomed registers moved to a nearer leaf"
 # The parasitics again, as flow/eco.tcl first read them: the estimator
 # refuses to go on once the database's connections change under parasitics
 # read from a file (EST-0104). The two clock nets of each moved register
-# are then timed on the sign-off parasitics of their old connections until
-# the repair's global-route estimate of the changed nets replaces them.
+# are then timed in the repair on the sign-off parasitics of their old
+# connections; they are routed again with the nets that the repair changes.
 if {$rehomed > 0} {
   estimate_parasitics -global_routing
   read_spef -corner slow $::env(ESKER_ECO_SPEF_SLOW)
