@@ -88,12 +88,6 @@ read_spef -corner fast $::env(ESKER_ECO_SPEF_FAST)
 report_state "before repair, on sign-off parasitics"
 set before [net_signatures $block]
 
-# A revision's own changes before the repair, if ESKER_ECO_PRE_REPAIR_TCL
-# names a script; every net whose pins it changes is routed again below.
-if {[info exists ::env(ESKER_ECO_PRE_REPAIR_TCL)] && $::env(ESKER_ECO_PRE_REPAIR_TCL) ne ""} {
-  source $::env(ESKER_ECO_PRE_REPAIR_TCL)
-}
-
 # Repair
 # Hold buffers are the flow's own, HB4xp67 and its kin at regular threshold;
 # every other cell keeps the flow's dont_use list.

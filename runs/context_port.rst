@@ -412,5 +412,45 @@ ring_clk leaf, ``clkbuf_leaf_8_ring_clk``, stood 38.3 um away.
 ``c0/rehome.tcl``, which the ECO now sources before its repair, moves a
 register more than 50 um from its leaf to the nearest other leaf of the
 same clock within 50 um; on this database it moves that register alone,
-and the ECO routes both clock nets again. The ECO was run again from its
-start database with it.
+and the ECO would route both clock nets again. Sourced by ``flow/eco.tcl``
+after the sign-off parasitics are read, in a rerun of the ECO from its
+start database, it moved that register and the repair then stopped with
+``[ERROR EST-0104] inconsistent parasitics state``, and again when the
+script estimated and read the parasitics anew after the move. The
+estimator refuses connections changed by the database under parasitics
+read from a file. The script and its hook were therefore taken out again,
+and ``make c0-eco`` builds the database of this release run, which fails
+the clocks check; moving the register, with the estimator's state kept
+consistent, is the next change to C0's ECO.
+
+B0
+--
+
+The second and third ECO rounds of ``make b0`` ran by hand with the
+recipe's commands in the A0 clone (the first round and its slack run had
+ended before the earlier stop), then ``make signoff-b0-run``
+(``--release``): ``SIGNOFF FAIL esker_ec_b0 (not signed off): 29 passed;
+failed: record``, with ``PASS slack 36 of 36`` and ``PASS clocks 16 of
+16``; setup +12.5 / +192.8 / +272.1 ps at SS / TT / FF, hold +18.8 / +9.9
+/ +4.0 ps, 154.5 mW at TT, 54,385 placed cells::
+
+   fail cell_area_um2: 7408.5, recorded as 7235.3 (within 145)
+   fail cells_changed: 507, recorded as 485 (within 9.7)
+   fail excepted_endpoints: 1197, recorded as 1131 (within 0.02)
+   fail wire_length_um: 3.9344e+05, recorded as 3.8289e+05 (within 7.66e+03)
+
+C1's routing
+------------
+
+C1's patch on the first C0 database of these runs (the one whose release
+run failed only the clocks check) logged ``register
+u_input.error_event\[2\]$_SDFF_PP0_ on spare_2_SDFHx1_0`` and ``register
+u_regs.errors\[3\]$_SDFF_PP0_ on spare_40_SDFHx1_0``. Its first routing
+round ended with one router marker, ``Short ... srcs: net:_06650_
+net:c1_skip1_low`` at (9.931, 35.046) - (9.968, 35.064) um on M2, and
+``eco/c1_route.tcl`` stopped the recipe. With each such marker made a
+keep-out for the next round, rounds 2 to 6 (run by hand with the recipe's
+commands) each ended on the same short 0.108 um further east, the last
+against the keep-outs themselves, so the patched net reaches its pin
+only across the held net's M2 wire. C1 was not finished and its sign-off
+did not run.
