@@ -20,11 +20,11 @@ esker_ec_b0,bench_cycles,27360
 esker_ec_b0,bench_symbols_per_cycle,1.9939
 esker_ec_b0,bench_workload_end_ns,27813.9
 esker_ec_b0,bench_workload_start_ns,2371.3
-esker_ec_b0,cell_area_um2,7235.32
+esker_ec_b0,cell_area_um2,7408.52
 esker_ec_b0,cells_changed,485
-esker_ec_b0,core_area_um2,27077
-esker_ec_b0,die_area_um2,28875.4
-esker_ec_b0,excepted_endpoints,1131
+esker_ec_b0,core_area_um2,27170.1
+esker_ec_b0,die_area_um2,28973.4
+esker_ec_b0,excepted_endpoints,1197
 esker_ec_b0,exceptions,34
 esker_ec_b0,hold_slack_ns,0.003961
 esker_ec_b0,max_delays_ns,1.1
@@ -33,7 +33,7 @@ esker_ec_b0,power_mw,152.482
 esker_ec_b0,setup_slack_ns,0.010843
 esker_ec_b0,synth_cells,50261
 esker_ec_b0,timed_endpoints,32329
-esker_ec_b0,wire_length_um,382894
+esker_ec_b0,wire_length_um,393437
 esker_ec_c0,bench_cycles,27360
 esker_ec_c0,bench_symbols_per_cycle,1.9939
 esker_ec_c0,bench_workload_end_ns,27813.9
