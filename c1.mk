@@ -40,8 +40,12 @@ c1-gate-check: c1-rtl
 # eco/c1.tcl builds the patch from spares and writes the patched layout with
 # the wires of every patched net taken up. eco/c1_route.tcl routes those nets
 # in a session of their own, in which every other net is held, below the
-# layers that C1 keeps as in C0. Their wiring is spliced into the patched
-# layout, which becomes the fill stage's database of the c1_eco variant.
+# layers that C1 keeps as in C0. A held net that a round finds shorted to a
+# patched net, where the patched net reaches its pin only across it, is
+# routed with the patch in the next round if its wiring lies wholly below
+# those layers and it is no clock net. The routed nets' wiring is spliced
+# into the patched layout, which becomes the fill stage's database of the
+# c1_eco variant.
 C1_ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/c1_eco
 C1_ECO_OBJECTS := $(FLOW_WORK)/objects/asap7/esker_ec/c1_eco
 C1_TOP_LAYER ?= M4
@@ -56,12 +60,13 @@ c1-eco: c1-synth
 	C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
 		$(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
 		RUN_SCRIPT=$(abspath eco/c1.tcl) RUN_LOG_NAME_STEM=6_c1_patch
-	rm -f $(C1_ECO_OBJECTS)/keepouts.txt; \
+	rm -f $(C1_ECO_OBJECTS)/keepouts.txt $(C1_ECO_OBJECTS)/released_nets.txt; \
 	for round in $$(seq 1 $(C1_ROUTE_ROUNDS)); do \
 	  echo "C1 routing round $$round"; \
 	  C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
 	  C1_TOP_LAYER=$(C1_TOP_LAYER) C1_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_route_drc.rpt \
 	  C1_ROUTED_DEF=$(C1_ECO_OBJECTS)/routed.def C1_ROUTE_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt \
+	  C1_RELEASED_NETS=$(C1_ECO_OBJECTS)/released_nets.txt C1_ROUTED_NETS=$(C1_ECO_OBJECTS)/routed_nets.txt \
 	    $(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
 	    RUN_SCRIPT=$(abspath eco/c1_route.tcl) RUN_LOG_NAME_STEM=6_c1_route_$$round || { \
 	    grep -q 'FLW-0961.*, [1-9][0-9]* of them keep-outs' \
@@ -69,11 +74,11 @@ c1-eco: c1-synth
 	    [ $$round -lt $(C1_ROUTE_ROUNDS) ] || { echo "C1 routing: router markers on patched nets after $$round rounds"; exit 1; }; \
 	    echo "C1 routing: router markers on patched nets in round $$round, kept out in the next"; continue; }; \
 	  python3 eco/c1_splice.py $(C1_ECO_OBJECTS)/patched.def $(C1_ECO_OBJECTS)/routed.def \
-	    $(C1_ECO_OBJECTS)/patched_nets.txt $(C1_ECO_OBJECTS)/spliced.def || exit 1; \
+	    $(C1_ECO_OBJECTS)/routed_nets.txt $(C1_ECO_OBJECTS)/spliced.def || exit 1; \
 	  C1_SPLICED_DEF=$(C1_ECO_OBJECTS)/spliced.def \
 	    $(C1_ORFS) FLOW_VARIANT=c1_eco run RUN_SCRIPT=$(abspath eco/c1_finish.tcl) \
 	    RUN_LOG_NAME_STEM=6_c1_finish_$$round || exit 1; \
-	  if C1_CHECK_ODB=$(C1_ECO_RESULTS)/6_1_fill.odb C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
+	  if C1_CHECK_ODB=$(C1_ECO_RESULTS)/6_1_fill.odb C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/routed_nets.txt \
 	    C1_CHECK_RPT=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_markers_$$round.rpt \
 	    C1_CHECK_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt \
 	    $(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \

@@ -27,9 +27,57 @@ while {[gets $handle name] >= 0} {
 close $handle
 puts "C1 route: [dict size $patched] patched nets"
 
+# The routing level of a wire shape's layer, or of a via's upper layer
+proc shape_level {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via == "NULL"} {
+      set via [$box getVia]
+    }
+    return [[$via getTopLayer] getRoutingLevel]
+  }
+  return [[$box getTechLayer] getRoutingLevel]
+}
+set top_level [[[ord::get_db_tech] findLayer $::env(C1_TOP_LAYER)] getRoutingLevel]
+
+# Released nets
+# A held net that an earlier round's router found shorted to a patched net,
+# where the patched net reaches a pin only across the held net's wire, is
+# routed again with the patch if its wiring lies wholly on the layers that
+# C1 may change and it is no clock net. C1_RELEASED_NETS lists them; their
+# wires are taken up here, and the routed nets that the splice takes are
+# the patched and the released nets (C1_ROUTED_NETS).
+set released {}
+if {[info exists ::env(C1_RELEASED_NETS)] && [file exists $::env(C1_RELEASED_NETS)]} {
+  set handle [open $::env(C1_RELEASED_NETS)]
+  while {[gets $handle name] >= 0} {
+    if {$name eq "" || [dict exists $patched $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      utl::error FLW 964 "Released net $name is not in $::env(C1_PATCHED_DEF)."
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set patched $name 1
+    lappend released $name
+  }
+  close $handle
+}
+puts "C1 route: [llength $released] held nets released to route with the patch"
+set handle [open $::env(C1_ROUTED_NETS) w]
+puts $handle [join [lsort [dict keys $patched]] "\n"]
+close $handle
+
 # Hold every other routed net
+# A held net that is no clock net and whose wiring lies wholly at or below
+# C1_TOP_LAYER may be released in a later round.
 set held 0
 set shapes 0
+set releasable {}
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
@@ -40,12 +88,16 @@ foreach net [$block getNets] {
   if {$wire == "NULL"} {
     continue
   }
+  set low [expr {[$net getSigType] ne "CLOCK"}]
   set swire [odb::dbSWire_create $net ROUTED]
   set iterator [odb::dbWirePathItr]
   $iterator begin $wire
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $shape]} {
       set box [$shape cget -shape]
+      if {[shape_level $box] > $top_level} {
+        set low 0
+      }
       if {[$box isVia]} {
         lassign [$box getViaXY] x y
         set via [$box getTechVia]
@@ -61,6 +113,9 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
   $net setSpecial
+  if {$low} {
+    dict set releasable [$net getName] 1
+  }
   incr held
 }
 puts "C1 route: $held nets held as $shapes special shapes"
@@ -98,10 +153,11 @@ global_route -verbose
 detailed_route -output_drc $::env(C1_ROUTE_DRC) -verbose 1
 
 # Count the router's markers
-# A marker in the router's own session that touches a patched net, such as
-# a short with a held wire where the patched net reaches a pin, becomes a
-# keep-out for the next round, as a marker that eco/c1_markers.tcl finds in
-# the finished database does; the round then fails.
+# A short between a patched net and a held net that may be released
+# releases that net for the next round. Any other marker in the router's own
+# session that touches a patched net becomes a keep-out for the next round,
+# as a marker that eco/c1_markers.tcl finds in the finished database does;
+# the round then fails.
 set handle [open $::env(C1_ROUTE_DRC)]
 set text [read $handle]
 close $handle
@@ -115,7 +171,9 @@ puts "C1 route: $markers router markers"
 if {$markers > 0} {
   set micron [$block getDbUnitsPerMicron]
   set touching 0
+  set releases 0
   set out [open $::env(C1_ROUTE_BLOCKS) a]
+  set release [open $::env(C1_RELEASED_NETS) a]
   foreach {all kind sources x1 y1 x2 y2 layer} $found {
     set names [lmap source $sources { string map {\\ {}} [regsub {^net:} $source {}] }]
     set mine 0
@@ -125,13 +183,27 @@ if {$markers > 0} {
       }
     }
     puts "C1 route: $kind on $layer at $x1 $y1 um, [join $names { and }]"
-    if {$mine > 0} {
-      incr touching
-      puts $out "$layer [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]\
-        [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]"
+    if {$mine == 0} {
+      continue
     }
+    incr touching
+    set others {}
+    foreach name $names {
+      if {![dict exists $patched $name]} {
+        lappend others $name
+      }
+    }
+    if {$kind eq "Short" && [llength $others] == 1 && [dict exists $releasable [lindex $others 0]]} {
+      puts $release [lindex $others 0]
+      puts "C1 route: [lindex $others 0] released for the next round"
+      incr releases
+      continue
+    }
+    puts $out "$layer [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]\
+      [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]"
   }
   close $out
-  utl::error FLW 961 "The patched nets route with $markers markers, $touching of them keep-outs for the next round."
+  close $release
+  utl::error FLW 961 "The patched nets route with $markers markers, $touching of them keep-outs or releases for the next round ($releases releases)."
 }
 write_def $::env(C1_ROUTED_DEF)
