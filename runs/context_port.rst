@@ -439,6 +439,20 @@ failed: record``, with ``PASS slack 36 of 36`` and ``PASS clocks 16 of
    fail excepted_endpoints: 1197, recorded as 1131 (within 0.02)
    fail wire_length_um: 3.9344e+05, recorded as 3.8289e+05 (within 7.66e+03)
 
+``signoff run signoff/esker_ec_b0.toml --only
+placement,routing,exceptions,goals --record`` and then ``--only
+frozen,bench,goals --record`` on the same final database renewed those
+four figures (the goals check of each ``--only`` run failed for want of
+the figures of checks that did not run). ``make signoff-b0-run``
+(``--release``) on it then printed ``SIGNOFF PASS esker_ec_b0: 30
+passed; not applicable: antenna, rebuilt, levels, faults``, ``PASS record
+20 of 20`` and ``project checks b0: PASS`` in 48 minutes at 6 threads,
+beside C0's ECO. Setup +12.5 / +192.8 / +272.1 ps at SS / TT / FF, hold
++18.8 / +9.9 / +4.0 ps, 154.51 mW at TT, 507 cells changed; the worst
+clock-net transition (``make clock-slews`` in the project checks) is
+70.3 / 64.1 / 61.5 ps at SS / TT / FF, at ``clkbuf_leaf_12_ring_clk/A``,
+against the limit of 80 ps. B0 is signed off.
+
 C1's routing
 ------------
 

@@ -21,7 +21,7 @@ esker_ec_b0,bench_symbols_per_cycle,1.9939
 esker_ec_b0,bench_workload_end_ns,27813.9
 esker_ec_b0,bench_workload_start_ns,2371.3
 esker_ec_b0,cell_area_um2,7408.52
-esker_ec_b0,cells_changed,485
+esker_ec_b0,cells_changed,507
 esker_ec_b0,core_area_um2,27170.1
 esker_ec_b0,die_area_um2,28973.4
 esker_ec_b0,excepted_endpoints,1197
