@@ -81,6 +81,13 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+
+# A revision's own connection changes, if ESKER_ECO_PRE_ESTIMATE_TCL names a
+# script: sourced before any parasitics are estimated or read, and it takes
+# up the wires of every net whose pins it changes.
+if {[info exists ::env(ESKER_ECO_PRE_ESTIMATE_TCL)] && $::env(ESKER_ECO_PRE_ESTIMATE_TCL) ne ""} {
+  source $::env(ESKER_ECO_PRE_ESTIMATE_TCL)
+}
 estimate_parasitics -global_routing
 read_spef -corner slow $::env(ESKER_ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ESKER_ECO_SPEF_FAST)
@@ -185,7 +192,17 @@ if {[info exists ::env(ESKER_ECO_ACCESS_PINS)] && $::env(ESKER_ECO_ACCESS_PINS) 
   }
 }
 puts "ECO: $rerouted nets to route again"
-global_route -end_incremental
+
+# The changed nets' global routes
+# If ESKER_ECO_ALLOW_CONGESTION is 1, global routing that ends with overflow
+# goes on to detailed routing, which must then end without markers; the
+# congestion report names the overflowing edges.
+if {[info exists ::env(ESKER_ECO_ALLOW_CONGESTION)] && $::env(ESKER_ECO_ALLOW_CONGESTION) == 1} {
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+} else {
+  global_route -end_incremental
+}
 
 # Route, fill and connect
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
@@ -196,6 +213,15 @@ global_connect
 
 if {![design_is_routed]} {
   utl::error FLW 951 "The ECO left unrouted nets."
+}
+if {[info exists ::env(ESKER_ECO_ALLOW_CONGESTION)] && $::env(ESKER_ECO_ALLOW_CONGESTION) == 1} {
+  set stream [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set markers [regexp -all {violation type:} [read $stream]]
+  close $stream
+  if {$markers > 0} {
+    utl::error FLW 953 "The ECO's detailed route left $markers markers after global routing with overflow."
+  }
+  puts "ECO: detailed route left no markers"
 }
 report_state "after routing, changed nets still on global-route estimates"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
