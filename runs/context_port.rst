@@ -423,6 +423,31 @@ and ``make c0-eco`` builds the database of this release run, which fails
 the clocks check; moving the register, with the estimator's state kept
 consistent, is the next change to C0's ECO.
 
+C0's ECO with the register moved
+--------------------------------
+
+``flow/eco.tcl`` now sources ``c0/rehome.tcl`` (``ESKER_ECO_PRE_ESTIMATE_TCL``)
+once incremental global routing has started and before any parasitics are
+estimated or read, and the script takes up the wires of both clock nets of
+the moved register itself. A rerun of the ECO from its start database with
+the commands of ``make c0-eco`` at ``59bd66a`` logged the same move (75.8
+um from ``clkbuf_leaf_11_ring_clk`` to ``clkbuf_leaf_8_ring_clk``, 38.3 um
+away), two ``EST-0026`` warnings (no route yet to the moved pin in
+``clknet_leaf_8_ring_clk``) and four ``STA-1651`` warnings (the sign-off
+parasitics name the pin on its old net), and no ``EST-0104``; the repair
+ended as before, at +18.5 ps of setup and +5.4 ps of hold, with 48 cells
+added and 3 resized. The global route of the changed nets then stopped
+with ``[ERROR GRT-0116] Global routing finished with congestion``: the
+router routed all 58,983 nets again, with 50 edges of overflow (11 on M2,
+4 on M3, 25 on M4, 10 on M6). The same two nets in a session of their own
+routed without overflow. The ECO now takes that overflow to the detailed
+route when ``ESKER_ECO_ALLOW_CONGESTION`` is 1 (set for C0 only) and fails
+unless the detailed route ends without a marker. In the rerun, the first
+attempt stopped on ``DRT-1231`` at ``spare_19_SDFHx1_1/SE``, as in the
+first ECO; the second, with that net routed again too (107 nets), went
+from 492 markers after the first pass to none in 25 minutes at 10 threads,
+peaking at 24.7 GB, and logged ``ECO: detailed route left no markers``.
+
 B0
 --
 
@@ -451,7 +476,10 @@ beside C0's ECO. Setup +12.5 / +192.8 / +272.1 ps at SS / TT / FF, hold
 +18.8 / +9.9 / +4.0 ps, 154.51 mW at TT, 507 cells changed; the worst
 clock-net transition (``make clock-slews`` in the project checks) is
 70.3 / 64.1 / 61.5 ps at SS / TT / FF, at ``clkbuf_leaf_12_ring_clk/A``,
-against the limit of 80 ps. B0 is signed off.
+against the limit of 80 ps. B0 is signed off. Its views, written one
+corner a session (``make view-set`` and ``make readback-set`` with
+``make views``' arguments for B0), read back with ``readback b0: PASS``
+(10, 22 and 12 rows passed at SS, TT and FF, none failed).
 
 C1's routing
 ------------
