@@ -282,8 +282,13 @@ from stalling, and the interface document gives each protocol in full.
 * The context manager must also serve each lane independently. A load is a
   command word (``op`` 1, lane in bit 4) and 896 image words, 897 cycles in
   all, and a save is a command word (``op`` 2) after which 896 words come
-  out on ``ctx_out``. A command for a coding lane is held with
-  ``ctx_in_ready`` low until the lane is idle. At a tile boundary, save the
+  out on ``ctx_out``. A save of a coding lane waits in a slot of its own
+  until the lane is idle, and meanwhile the port takes every word except a
+  command for that lane. A load holds ``ctx_in``, and every command behind
+  it, until its lane is idle. Send a lane's load only when that lane is
+  idle, that is, before its first tile or after the last word of its save:
+  a load sent earlier holds the other lane's commands too, and with blocks
+  alternating lanes both lanes can hang. At a tile boundary, save the
   finished tile before you load the next, which starts only once its load
   has ended.
 

@@ -364,27 +364,42 @@ the place of every CDF in it are given in the specification. A command word
 with a reserved ``op`` is taken and dropped, and sets its bit in
 ``ERRORS``.
 
-The port serves one command at a time. After a save command,
-``ctx_in_ready`` stays low until the last saved word has been taken on
-``ctx_out``.
+The port runs one load or save at a time. A save that runs holds
+``ctx_in_ready`` low until its last word has been taken on ``ctx_out``.
 
 Each lane is either coding a tile or idle. A lane starts coding when it
 holds a block and its banks have been loaded since its last tile ended, and
 it goes idle after the last symbol of the block marked ``tile_last`` has
 been written back to its banks. A load or save of a lane waits while that
-lane is coding. Its command word is taken into the port's input register,
-and the port then holds it there with ``ctx_in_ready`` low until the lane is
-idle: no word of a load is taken and no word of a save leaves before then.
-The ready is registered at the pin and cannot refuse a command by its lane,
-which is why the command itself is taken at once. In
-the other direction a lane that is idle and holds a block does not start
+lane is coding, and no word of its image is taken or leaves before the
+lane is idle, except for a command that meets the start of its lane's tile
+(see "Requests that meet").
+
+A save of a coding lane waits in a slot of its own until the lane is idle.
+Meanwhile the port takes every word except a command for that lane, so the
+other lane's loads and saves are taken and run; a command for the waiting
+save's lane is not taken until that save has ended. A save of the other
+lane that arrives while that lane codes too is taken into the port's input
+register and held there, with ``ctx_in_ready`` low, until its lane is idle.
+
+A load holds ``ctx_in``, and every command behind it, until its lane is
+idle: its command word is taken into the input register and held there
+with ``ctx_in_ready`` low, because its 896 image words follow it on
+``ctx_in`` and the lane's banks hold the image that its tile is using.
+Send a lane's load only when that lane is idle, that is, before its first
+tile or after the last word of its save. A load sent earlier holds the
+other lane's commands too, and with blocks alternating lanes both lanes can
+hang.
+
+In the other direction a lane that is idle and holds a block does not start
 until a load of it has finished, so blocks may arrive before or after their
 tile's load. The first block of the next tile therefore waits, however
 early it arrives, until the context manager has saved the finished tile's
-CDFs and loaded the next image, and the save must come before that load. A save of an idle lane returns the banks as the last tile left
-them, or as loaded (with every counter cleared) if no tile has been coded
-since. A second load before a
-tile replaces the first. The other lane codes normally throughout.
+CDFs and loaded the next image, and the save must come before that load. A
+save of an idle lane returns the banks as the last tile left them, or as
+loaded (with every counter cleared) if no tile has been coded since. A
+second load before a tile replaces the first. The other lane codes
+normally throughout.
 
 A lane's loaded flag, and with it the right to start a tile, is set at the
 second edge after the edge that takes the last image word. It is cleared by
@@ -584,9 +599,19 @@ follows.
    * - A CDF word read and written in the same cycle
      - The read returns the newly adapted value. Symbols that reuse a
        context one, two or three symbols later always see the update.
-   * - A load or save of a lane that is coding
-     - The command is taken and held until the lane is idle. The other lane
-       is not held.
+   * - A save of a lane that is coding
+     - The save waits in a slot of its own until the lane is idle. The other
+       lane is not held.
+   * - A load of a lane that is coding
+     - The load is taken and holds ``ctx_in``, and every command behind it
+       for either lane, until its lane is idle.
+   * - A load or save of an idle lane taken as the lane's block becomes
+       ready
+     - A command taken at or before the edge at which the lane's block
+       becomes ready goes first. One taken at a later edge waits for the
+       tile that the block starts. A load taken at the next edge, at which
+       the tile starts, has its first image word taken at once and the
+       rest after the tile.
    * - A block for a lane that has not been loaded
      - The block is taken into the lane's buffer and waits for the load.
    * - Blocks for a full lane ahead of blocks for the other lane

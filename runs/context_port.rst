@@ -71,9 +71,8 @@ waiting save.
 
 A load of a coding lane still holds ``ctx_in`` until its lane is idle,
 because its 896 image words follow its command on ``ctx_in`` and the port
-has nowhere to keep them. While it waits, no command for the other lane
-can be taken. A command behind a waiting save of its own lane waits the
-same way.
+has nowhere to keep them. The interface's "Context port" now gives the
+rule that avoids the hang: send a lane's load only when that lane is idle.
 
 Bench runs
 ==========
@@ -128,12 +127,13 @@ Weaknesses
   unrepaired port, lane 0's save race showed only as wrong bytes.
 * In the load race at K = 4 to 10, the repaired port takes the first image
   word into its skid register while the tile codes, and the other 895 after
-  the tile. The interface says that no word of a load is taken before its
-  lane is idle. The outcome is right, so the bench does not fail on it.
-* While a save waits for its lane, the port raises ``ctx_in_ready`` to
-  take a command for the other lane, where the interface's "Context port"
-  says the ready stays low until the lane is idle and, after a save
-  command, until its last word is taken.
+  the tile, as the interface's "Requests that meet" now states. The bench
+  checks the outcome, not the edge at which that word is taken. In the
+  context run of A0's record run (``signoff run ... --record`` on A0's
+  final database), each lane's save and second load taken at edges 1 to 3
+  after the block's last beat went first, and at edges 4 to 10 waited for
+  the tile; the load at edge 4 had its image words taken from edge 5, the
+  loads at edges 5 to 10 from edge 60 on lane 0 and edge 74 on lane 1.
 * The held passes depend on the case's timing. Each fails with its own
   message if the timing it needs is lost, and the 5,000-cycle bound on
   taking a command is the bench's own.
