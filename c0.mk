@@ -55,8 +55,9 @@ c0-gds: c0-place
 # route stops on a pin without an access point (DRT-1231) on a net it did
 # not change, the ECO runs again from the same start with those pins' nets
 # routed again from scratch, up to three attempts. Before any parasitics
-# are read, a register more than 50 um from its clock leaf moves to a
-# nearer leaf of the same clock (c0/rehome.tcl); the global route of the
+# are read, a register more than 25 um from its clock leaf moves to
+# another leaf of the same clock at most 0.6 of that distance away
+# (c0/rehome.tcl); the global route of the
 # changed nets may then end with overflow, which the detailed route must
 # clear without a marker. The two lane clock
 # gates take the super-low-threshold ICGx1 first (c0/lane_gates.tcl), which
@@ -85,7 +86,7 @@ c0-eco: c0-gds
 	  ESKER_ECO_SPEF_SLOW=$(abspath $(C0_PRE_ECO_OUT))/parasitics/SS.spef \
 	  ESKER_ECO_SPEF_FAST=$(abspath $(C0_PRE_ECO_OUT))/parasitics/FF.spef \
 	  ESKER_ECO_ACCESS_PINS=$$pins \
-	  ESKER_ECO_PRE_ESTIMATE_TCL=$(abspath c0/rehome.tcl) ESKER_REHOME_REACH=50 ESKER_ECO_ALLOW_CONGESTION=1 \
+	  ESKER_ECO_PRE_ESTIMATE_TCL=$(abspath c0/rehome.tcl) ESKER_REHOME_REACH=25 ESKER_REHOME_SHARE=0.6 ESKER_ECO_ALLOW_CONGESTION=1 \
 	    $(C0_ORFS) FLOW_VARIANT=c0_eco NUM_CORES=$(ROUTE_CORES) run \
 	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$$stem && break; \
 	  log=$(FLOW_WORK)/logs/asap7/esker_ec/c0_eco/$$stem.log; \

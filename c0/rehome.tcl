@@ -8,15 +8,20 @@
 # EST-0104). The wires of both nets are taken up here, since the ECO's net
 # signatures are taken after this script. The clock tree hook
 # (c0/post_cts.tcl) moves a register more than 50 um from its leaf buffer
-# only to a leaf within half that distance. On C0's second layout of the repaired RTL,
-# u_ring.flit_first[3] stayed 75.8 um from clkbuf_leaf_11_ring_clk, with
-# another ring_clk leaf 38.3 um away, and after routing its clock pin reached
-# 88.3 ps of transition at TT against the limit of 60 ps. Here a register
-# more than ESKER_REHOME_REACH um from its leaf moves to the nearest other
-# leaf buffer of the same clock (clkbuf_leaf_N_CLOCK, one level of the
-# tree) if that buffer is within the reach.
+# only to a leaf within half that distance. On C0's second layout of the
+# repaired RTL, u_ring.flit_first[3] stayed 75.8 um from
+# clkbuf_leaf_11_ring_clk, with another ring_clk leaf 38.3 um away, and
+# after routing its clock pin reached 88.3 ps of transition at TT against
+# the limit of 60 ps. With it moved, g_lane[1].u_cdf.queue_record[124] and
+# [142], 32.2 and 31.5 um from clkbuf_leaf_161 of lane 1's clock, whose
+# leaf net runs 73 um on M2 and M3, reached 77.3 ps, with another leaf of
+# that clock 3.5 and 4.2 um away. Here a register more than
+# ESKER_REHOME_REACH um from its leaf moves to the nearest other leaf
+# buffer of the same clock (clkbuf_leaf_N_CLOCK, one level of the tree) if
+# that buffer is at most ESKER_REHOME_SHARE of its own leaf's distance.
 
 set reach [ord::microns_to_dbu $::env(ESKER_REHOME_REACH)]
+set share $::env(ESKER_REHOME_SHARE)
 proc rehome_distance {a b} {
   lassign [$a getAvgXY] found ax ay
   lassign [$b getAvgXY] found bx by
@@ -52,7 +57,7 @@ dict for {clock buffers} $leaves {
           set best_distance $other_distance
         }
       }
-      if {$best eq "" || $best_distance > $reach} {
+      if {$best eq "" || $best_distance > $share * $distance} {
         puts [format "ECO: %s stays %.1f um from its leaf %s" [[$iterm getInst] getName] \
           [ord::dbu_to_microns $distance] [$buffer getName]]
         continue
