@@ -448,6 +448,51 @@ first ECO; the second, with that net routed again too (107 nets), went
 from 492 markers after the first pass to none in 25 minutes at 10 threads,
 peaking at 24.7 GB, and logged ``ECO: detailed route left no markers``.
 
+``make signoff-c0-run`` (``--release``) on that database, at 6 threads
+beside C1's routing, was stopped once its clocks check had failed:
+
+   fail slew/func/TT: 77.345 ps (at most 60), g_lane[1].u_cdf.queue_record[124]$_DFF_P_/CLK; 2 of 7486 pins over
+
+The ring register was no longer over. ``g_lane[1].u_cdf.queue_record[124]``
+and ``[142]`` sit 32.2 and 31.5 um east of ``clkbuf_leaf_161`` of lane 1's
+clock, whose 12-pin leaf net runs 32.5 um on M2, 41.1 um on M3, 6.0 um on
+M4 and 21.8 um on M5 and M6, the same wires as in the first ECO's
+database; at TT the leaf drives 17.1 ps of transition and the wire adds 25
+ps of delay. The first ECO's release run had counted 3 pins over, naming
+only the worst, so these two were over then too. Another leaf of the same
+clock, ``clkbuf_leaf_118``, stands 3.5 and 4.2 um from them.
+``c0/rehome.tcl`` now moves a register more than 25 um from its leaf to the
+nearest other leaf of its clock if that one is at most 0.6 of the
+distance away (``ESKER_REHOME_REACH=25 ESKER_REHOME_SHARE=0.6``). On the
+ECO's start database that moves 33 registers: the ring register as
+before, those two, and 30 more 25.1 to 48.7 um from their leaves, each to
+a leaf 1.2 to 13.8 um away. The ECO from the same start at ``446cd92``,
+with the pin file of the earlier attempts (``spare_19_SDFHx1_1/SE``) given
+to its first attempt, repaired to +18.5 ps of setup and +5.4 ps of hold
+on its estimates (48 cells added, 3 resized), routed to no marker in 29
+minutes at 10 threads (peak 24.9 GB) and wrote the final database.
+
+``make signoff-c0-run`` (``--release``) on it, at 6 threads beside C1's
+routing, printed ``SIGNOFF PASS esker_ec_c0: 31 passed; not applicable:
+antenna, rebuilt, levels``, with ``PASS record 19 of 19``, in 37 minutes.
+Setup (func) +19.8 / +201.4 / +275.8 ps at SS / TT / FF, hold +18.7 /
++11.2 / +4.9 ps, 79.1 mW at TT on the workload, IR drop 1.01% (VDD) and
+0.87% (VSS), 7,937.9 um2 of cells; the worst clock-pin transition at TT
+is 26.8 ps, at ``u_ring.flit_first[3]/CLK`` (limit 60). Its project checks
+then failed on one check, ``make clock-slews`` (the requirements' 80 ps on
+every clock net at SS, TT and FF)::
+
+   clock slews c0: SS upper   85.8 ps  clknet_3_7__leaf_ring_clk  driver BUFx12_ASAP7_75t_L, fanout 3, wire 116.1 um, load 27.05 fF
+
+two pins over 80 ps at SS in each mode, at ``clkbuf_leaf_13_ring_clk/A``
+and one more leaf input on that net; 79.7 ps at TT and 77.6 ps at FF. The
+first ECO's database had the same two pins over at SS (its project checks
+in the earlier release run counted 5 over: these two and three on the
+leaf nets that the registers' move cleared). The net is an upper level of
+the ring_clk tree, one BUFx12 driving three leaf buffers over 116.1 um of
+wire. C0 is therefore not signed off: ``make signoff-c0-run`` printed
+``project checks c0: FAIL`` and ``make signoff-c0-run: FAIL``.
+
 B0
 --
 
