@@ -154,10 +154,14 @@ detailed_route -output_drc $::env(C1_ROUTE_DRC) -verbose 1
 
 # Count the router's markers
 # A short between a patched net and a held net that may be released
-# releases that net for the next round. Any other marker in the router's own
-# session that touches a patched net becomes a keep-out for the next round,
-# as a marker that eco/c1_markers.tcl finds in the finished database does;
-# the round then fails.
+# releases that net for the next round. A marker between a patched net and
+# the keep-outs alone is no fault of the layout, since the keep-outs are no
+# metal: the finished database's check (eco/c1_markers.tcl) judges that
+# place again without them. Any other marker in the router's own session
+# that touches a patched net becomes a keep-out for the next round, as a
+# marker that eco/c1_markers.tcl finds in the finished database does; the
+# round then fails. Markers that touch no patched net are left to that
+# check and to sign-off.
 set handle [open $::env(C1_ROUTE_DRC)]
 set text [read $handle]
 close $handle
@@ -172,6 +176,7 @@ if {$markers > 0} {
   set micron [$block getDbUnitsPerMicron]
   set touching 0
   set releases 0
+  set against_keepouts 0
   set out [open $::env(C1_ROUTE_BLOCKS) a]
   set release [open $::env(C1_RELEASED_NETS) a]
   foreach {all kind sources x1 y1 x2 y2 layer} $found {
@@ -186,13 +191,18 @@ if {$markers > 0} {
     if {$mine == 0} {
       continue
     }
-    incr touching
     set others {}
     foreach name $names {
       if {![dict exists $patched $name]} {
         lappend others $name
       }
     }
+    if {[llength $others] > 0 && [llength [lsearch -all -inline -exact -not $others "obstruction:"]] == 0} {
+      puts "C1 route: against the keep-outs alone, judged again in the finished database"
+      incr against_keepouts
+      continue
+    }
+    incr touching
     if {$kind eq "Short" && [llength $others] == 1 && [dict exists $releasable [lindex $others 0]]} {
       puts $release [lindex $others 0]
       puts "C1 route: [lindex $others 0] released for the next round"
@@ -204,6 +214,9 @@ if {$markers > 0} {
   }
   close $out
   close $release
-  utl::error FLW 961 "The patched nets route with $markers markers, $touching of them keep-outs or releases for the next round ($releases releases)."
+  if {$touching > 0} {
+    utl::error FLW 961 "The patched nets route with $markers markers, $touching of them keep-outs or releases for the next round ($releases releases)."
+  }
+  puts "C1 route: $markers router markers, none on a patched net but against the keep-outs ($against_keepouts)"
 }
 write_def $::env(C1_ROUTED_DEF)
