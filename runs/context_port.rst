@@ -541,3 +541,37 @@ commands) each ended on the same short 0.108 um further east, the last
 against the keep-outs themselves, so the patched net reaches its pin
 only across the held net's M2 wire. C1 was not finished and its sign-off
 did not run.
+
+C1 on C0's final database
+-------------------------
+
+``eco/c1_route.tcl`` now releases a held net that a round finds shorted to
+a patched net, if that net is no clock net and its wiring lies wholly on
+M1 to M4: the next round takes up its wires and routes it with the patch,
+and the splice and the finished database's check take it as a routed net.
+In a session of its own on the patched layout above, with ``_06650_``
+released, the router ended with no marker.
+
+``make signoff-c1`` on C0's final database (the one whose release run
+passed 31 checks) ran beside that release run. The patch took the same
+spares (``spare_2_SDFHx1_0`` and ``spare_40_SDFHx1_0`` for the two
+registers). Round 1 ended on the same short, ``_06650_`` against
+``c1_skip1_low`` at (9.931, 35.046) um on M2, and released ``_06650_``;
+round 2 routed to no router marker, and the finished database's check
+found 16 convex-corner markers near patched nets, which became keep-outs.
+Round 3 ended on a spacing marker between ``c1_sign0_clamped_n`` and
+lane 1's coefficient macro and on two end-of-line markers between the
+patched net ``_25841_`` and a keep-out at (159.125, 35.802) um on M2;
+round 4 ended on those two end-of-line markers alone, which the router
+counts against the keep-out, which is no metal. The script now leaves
+such markers to the finished database's check; the recipe was stopped in
+its fifth round, and rounds 5 and 6, the recipe's last line and ``make
+signoff-c1-run`` ran by hand with the recipe's commands at ``2d0f2c4``.
+
+Round 5 ended on the same two end-of-line markers, now left to the
+finished database's check, and was spliced; that check found 4
+convex-corner markers on M2 and M3 near patched nets (one of them at
+(11.183, 35.226) um between ``_20816_`` and ``spare_0_low``), none at
+(159.125, 35.802) um, which became keep-outs for round 6, the recipe's
+last. CI (``.ci/run`` from a clean clone with an empty HOME) passed at
+``2d0f2c4`` in 29.6 minutes, beside that routing.
