@@ -80,7 +80,8 @@ c1-eco: c1-synth
 	    RUN_LOG_NAME_STEM=6_c1_finish_$$round || exit 1; \
 	  if C1_CHECK_ODB=$(C1_ECO_RESULTS)/6_1_fill.odb C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/routed_nets.txt \
 	    C1_CHECK_RPT=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_markers_$$round.rpt \
-	    C1_CHECK_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt \
+	    C1_CHECK_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt C1_TOP_LAYER=$(C1_TOP_LAYER) \
+	    C1_RELEASED_NETS=$(C1_ECO_OBJECTS)/released_nets.txt \
 	    $(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
 	    RUN_SCRIPT=$(abspath eco/c1_markers.tcl) RUN_LOG_NAME_STEM=6_c1_markers_$$round; then \
 	    echo "C1 routing: no marker on a patched net after round $$round"; break; \

@@ -106,10 +106,51 @@ proc check_pass {block area pitch name report} {
 set first [check_pass $block $area 1.857 c1_check_a $::env(C1_CHECK_RPT).a]
 set second [check_pass $block $area 2.429 c1_check_b $::env(C1_CHECK_RPT).b]
 
-# Keep-outs for the markers that touch a patched net
+# A held net that may be routed with the patch: no clock net, with its
+# wiring wholly at or below C1_TOP_LAYER
+proc releasable {net} {
+  if {$net == "NULL" || [$net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return 0
+  }
+  set top [[[ord::get_db_tech] findLayer $::env(C1_TOP_LAYER)] getRoutingLevel]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via == "NULL"} {
+          set via [$box getVia]
+        }
+        set level [[$via getTopLayer] getRoutingLevel]
+      } else {
+        set level [[$box getTechLayer] getRoutingLevel]
+      }
+      if {$level > $top} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Releases and keep-outs for the markers that touch a patched net
+# The router applies the convex-corner rule between two routed wires, but
+# not between a routed and a held one: a marker between a patched net and
+# one held net that may be released releases that net, which the next
+# round routes with the patch (C1_RELEASED_NETS); any other marker on a
+# patched net becomes a keep-out.
 set total 0
 set touching 0
 set out [open $::env(C1_CHECK_BLOCKS) a]
+set release [open $::env(C1_RELEASED_NETS) a]
 set micron [$block getDbUnitsPerMicron]
 dict for {key sources} $first {
   if {![dict exists $second $key]} {
@@ -127,11 +168,23 @@ dict for {key sources} $first {
   puts "C1 markers: $kind on $layer at $x1 $y1 um, [join $names { and }]"
   if {$mine > 0} {
     incr touching
+    set others {}
+    foreach name $names {
+      if {![dict exists $patched $name]} {
+        lappend others $name
+      }
+    }
+    if {[llength $others] == 1 && [releasable [$block findNet [lindex $others 0]]]} {
+      puts $release [lindex $others 0]
+      puts "C1 markers: [lindex $others 0] released for the next round"
+      continue
+    }
     puts $out "$layer [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]\
       [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]"
   }
 }
 close $out
+close $release
 puts "C1 markers: $total markers in both passes, $touching on patched nets"
 if {$touching > 0} {
   utl::error FLW 974 "$touching router markers on patched nets."
