@@ -575,3 +575,14 @@ convex-corner markers on M2 and M3 near patched nets (one of them at
 (159.125, 35.802) um, which became keep-outs for round 6, the recipe's
 last. CI (``.ci/run`` from a clean clone with an empty HOME) passed at
 ``2d0f2c4`` in 29.6 minutes, beside that routing.
+
+Round 6 ended with one such marker, ``Corner Spacing`` on M3 at (12.222,
+34.151) um between the held net ``_06640_`` and ``c1_skip0_low``, 0.036 um
+west of round 5's, and the recipe stopped after its six rounds. The
+router applies that rule between two routed wires but not between a
+routed and a held one, so ``eco/c1_markers.tcl`` now releases a held net
+that such a marker pairs with a patched net, under the same terms as the
+route script, in place of a keep-out. The check of round 6's database was
+run again with it (its keep-out taken out of the list), released
+``_06640_``, and a seventh round was run by hand with the recipe's
+commands at the commit that adds the rule.
