@@ -586,3 +586,11 @@ route script, in place of a keep-out. The check of round 6's database was
 run again with it (its keep-out taken out of the list), released
 ``_06640_``, and a seventh round was run by hand with the recipe's
 commands at the commit that adds the rule.
+
+Round 7, with ``_06650_`` and ``_06640_`` routed with the patch, ended on
+the two end-of-line markers against the keep-outs alone; its finished
+database had one marker left, ``Corner Spacing`` on M3 at (25.074,
+34.925) um between the held net ``_21402_`` and ``c1_skip_low_any``, and
+the check released ``_21402_``. The finished database's markers on
+patched nets over the rounds: 16 (round 2), 4 (5), 1 (6), 1 (7). C1 was not
+finished, and its sign-off and frozen check did not run.
