@@ -57,12 +57,16 @@ c0-gds: c0-place
 # routed again from scratch, up to three attempts. Before any parasitics
 # are read, a register more than 25 um from its clock leaf moves to
 # another leaf of the same clock at most 0.6 of that distance away
-# (c0/rehome.tcl); the global route of the
+# (c0/rehome.tcl), and the upper ring_clk net clknet_3_7__leaf_ring_clk,
+# whose route climbs over lane 1's CDF banks for 116 um and reached 85.8 ps
+# at SS in C0's release sign-off run, gets a repeater at the middle of its
+# route (c0/clock_split.tcl); the global route of the
 # changed nets may then end with overflow, which the detailed route must
 # clear without a marker. The two lane clock
 # gates take the super-low-threshold ICGx1 first (c0/lane_gates.tcl), which
 # the repair may not choose, since every ICG is on the don't-use list.
 C0_LANE_GATE ?= ICGx1_ASAP7_75t_SL
+C0_CLOCK_SPLIT_NETS ?= clknet_3_7__leaf_ring_clk
 C0_CONFIG := signoff/esker_ec_c0.toml
 C0_ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/c0_eco
 C0_PRE_ECO_OUT := $(BUILD)/signoff/c0_pre_eco
@@ -86,7 +90,8 @@ c0-eco: c0-gds
 	  ESKER_ECO_SPEF_SLOW=$(abspath $(C0_PRE_ECO_OUT))/parasitics/SS.spef \
 	  ESKER_ECO_SPEF_FAST=$(abspath $(C0_PRE_ECO_OUT))/parasitics/FF.spef \
 	  ESKER_ECO_ACCESS_PINS=$$pins \
-	  ESKER_ECO_PRE_ESTIMATE_TCL=$(abspath c0/rehome.tcl) ESKER_REHOME_REACH=25 ESKER_REHOME_SHARE=0.6 ESKER_ECO_ALLOW_CONGESTION=1 \
+	  ESKER_ECO_PRE_ESTIMATE_TCL=$(abspath c0/eco_pre.tcl) ESKER_REHOME_REACH=25 ESKER_REHOME_SHARE=0.6 \
+	  ESKER_CLOCK_SPLIT_NETS=$(C0_CLOCK_SPLIT_NETS) ESKER_ECO_ALLOW_CONGESTION=1 \
 	    $(C0_ORFS) FLOW_VARIANT=c0_eco NUM_CORES=$(ROUTE_CORES) run \
 	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$$stem && break; \
 	  log=$(FLOW_WORK)/logs/asap7/esker_ec/c0_eco/$$stem.log; \

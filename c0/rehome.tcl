@@ -1,6 +1,6 @@
 # C0 timing ECO: far registers onto a nearer leaf of their tree
 #
-# Sourced by flow/eco.tcl (ESKER_ECO_PRE_ESTIMATE_TCL) once incremental
+# Sourced by c0/eco_pre.tcl (flow/eco.tcl's ESKER_ECO_PRE_ESTIMATE_TCL) once incremental
 # global routing has started and before any parasitics are estimated or
 # read, so that the global router routes both clock nets of a moved
 # register again and the estimator never sees a connection change under
