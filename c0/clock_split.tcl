@@ -20,7 +20,12 @@
 # NAME_far), so that the sign-off parasitics read after this script hold
 # nothing for them and the timer uses the global router's estimate; the
 # net's wire is taken up, and the detailed placement of flow/eco.tcl puts
-# the repeater on a legal site, since it is a new cell.
+# the repeater on a legal site, since it is a new cell. The new net takes a
+# copy of the old net's global route guides: the global router loads its
+# routes from the database's guides only when every routed net has some,
+# and without them the estimate stopped with EST-0005. The incremental
+# global route routes both nets again, since their pins changed after it
+# started.
 
 set split_nets {}
 if {[info exists ::env(ESKER_CLOCK_SPLIT_NETS)]} {
@@ -144,6 +149,9 @@ foreach net_name $split_nets {
   set repeater [odb::dbInst_create $block $master "clkbuf_split_$split_index"]
   set far_net [odb::dbNet_create $block "${net_name}_far"]
   $far_net setSigType CLOCK
+  foreach guide [$net getGuides] {
+    odb::dbGuide_create $far_net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+  }
   odb::dbWire_destroy $wire
   $net rename "${net_name}_near"
   [$repeater findITerm A] connect $net
