@@ -45,11 +45,15 @@ c1-gate-check: c1-rtl
 # routed with the patch in the next round if its wiring lies wholly below
 # those layers and it is no clock net. The routed nets' wiring is spliced
 # into the patched layout, which becomes the fill stage's database of the
-# c1_eco variant.
+# c1_eco variant. A round that leaves markers on patched nets makes them
+# keep-outs, or releases the held net they pair with, for the next; on C0's
+# final database of the repaired RTL the finished database's markers fell
+# 16, 4, 1, 1 over rounds 2, 5, 6 and 7, so the recipe allows ten rounds
+# and stops at the first without a marker.
 C1_ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/c1_eco
 C1_ECO_OBJECTS := $(FLOW_WORK)/objects/asap7/esker_ec/c1_eco
 C1_TOP_LAYER ?= M4
-C1_ROUTE_ROUNDS ?= 6
+C1_ROUTE_ROUNDS ?= 10
 c1-eco: c1-synth
 	test -s $(C0_FINAL_ODB)
 	rm -rf $(C1_ECO_RESULTS) $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/esker_ec/c1_eco)
