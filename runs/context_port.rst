@@ -594,3 +594,76 @@ database had one marker left, ``Corner Spacing`` on M3 at (25.074,
 the check released ``_21402_``. The finished database's markers on
 patched nets over the rounds: 16 (round 2), 4 (5), 1 (6), 1 (7). C1 was not
 finished, and its sign-off and frozen check did not run.
+
+C0's ECO with a repeater on the long ring_clk net
+-------------------------------------------------
+
+The net that failed C0's clock-net check, ``clknet_3_7__leaf_ring_clk``,
+has its BUFx12 at (211.6, 24.7) um, in the gap between lane 1's CDF banks
+2 and 3, with a dummy load (``clkload330``, INVx1) beside it, and its two
+leaf buffers, ``clkbuf_leaf_13_ring_clk`` and ``clkbuf_leaf_12_ring_clk``,
+at (285.0, 25.0) and (286.2, 28.2) um, east of bank 6. Banks 3 to 6 of lane
+1 (y 2.2 to 35.8 um) stand between them, so the routed wire climbs on M5
+to y 35 and then 44 um, crosses on M6 and comes down at x 282.4 um: 116.1
+um (M5 39, M6 75), against 78 um between the pins. At SS the driver's
+output switches in 38.7 ps and the leaf inputs in 85.8 ps, so the wire
+makes the slew and a stronger driver would not mend it.
+
+``c0/clock_split.tcl`` walks a named clock net's routed wire from the
+driver, finds the point halfway along the path to the farthest load, puts
+a repeater of the driver's master there (``clkbuf_split_N``), hangs the
+loads beyond that point on it and leaves the others on the driver. Both
+nets are renamed (``_near``, ``_far``) so that the sign-off parasitics read
+after it hold nothing for them. ``make c0-eco`` runs it from the ECO's
+pre-estimate hook, after the register moves, for
+``clknet_3_7__leaf_ring_clk`` (``C0_CLOCK_SPLIT_NETS``). On the ECO's start
+database it logged::
+
+   ECO: clknet_3_7__leaf_ring_clk split by clkbuf_split_0 (BUFx12_ASAP7_75t_L) at 246.7, 41.9 um, 57.5 um along its 114.9 um path; clkbuf_leaf_13_ring_clk, clkbuf_leaf_12_ring_clk on clknet_3_7__leaf_ring_clk_far
+
+The point lies in the channel between the two rows of banks, above the gap
+between banks 4 and 5.
+
+The first ECO with it, from the same start database with the commands of
+``make c0-eco`` at ``8631cdc``, stopped at its estimate with ``[ERROR
+EST-0005] Run global_route before estimating parasitics for global
+routing``. The global router takes its routes from the database's guides
+only once every routed net has some; until the first query after
+incremental routing starts it holds none, and the new net had no guides.
+Sessions of their own on the start database showed the query answering
+true once the guides were loaded before the split, and false when the
+split came first. The script now gives the new net a copy of the old
+net's guides (``76a7117``); the incremental router routes both nets again
+at the end, since their pins changed after it started.
+
+The ECO from the same start with those commands at ``76a7117``, its first
+attempt given the pin file of the earlier attempts
+(``spare_19_SDFHx1_1/SE``), ran by hand as before. It moved the same 33
+registers, split the net as above, repaired to +18.5 ps of setup and +5.4
+ps of hold on its estimates, and logged ``ECO: 49 cells added, 0 removed,
+3 resized, 0 moved`` (the earlier 48 and the repeater) and ``ECO: 109 nets
+to route again``. The global route of the changed nets ended with
+congestion (total overflow 227: M2 53, M3 24, M4 39, M5 5, M6 106), and the
+detailed route went from 665 markers after its first pass to none in 32
+minutes at 10 threads, peaking at 25.0 GB (``ECO: detailed route left no
+markers``). The repeater stands at (246.3, 41.7) um.
+
+``make signoff-c0-run`` (``--release``) on that database, at ``5def836``,
+at 6 threads beside C1's routing, printed ``SIGNOFF PASS esker_ec_c0: 31
+passed; not applicable: antenna, rebuilt, levels``, with ``PASS record 19
+of 19``, in 58 minutes with its project checks. Setup (func) +19.8 /
++201.4 / +276.8 ps at SS / TT / FF, hold +18.7 / +11.2 / +4.9 ps, 79.1 mW
+at TT on the workload, IR drop 1.01% (VDD) and 0.87% (VSS), 7,938.1 um2 of
+cells, worst clock-pin transition 26.8 ps at TT (limit 60), port registers
+within 15.1 ps of the mean clock arrival at SS (limit 55.5). Its project
+checks passed (``project checks c0: PASS``), ``make clock-slews`` among
+them::
+
+   clock slews: PASS SS func: 1148 nets, 10156 pins, 7522 sinks, 1107 buffers and inverters, 39 gates, 340 dummy loads; 0 pins over 80 ps (port 0, upper 0, leaf 0, feed 0, gated 0, sink 0); worst 62.0 ps at clkbuf_leaf_11_ring_clk/A on clknet_3_3__leaf_ring_clk
+   clock slews: PASS TT func: ... worst 53.0 ps at clkbuf_7_102_0_g_lane[1].u_binarizer.clk/A on clknet_4_12_0_g_lane\[1\].u_binarizer.clk
+   clock slews: PASS FF func: ... worst 50.9 ps at clkbuf_7_102_0_g_lane[1].u_binarizer.clk/A on clknet_4_12_0_g_lane\[1\].u_binarizer.clk
+
+The ``shift`` lines are the same. At SS the two halves of the split net
+reach 37.4 ps (``_near``, 57.7 um: M2 14, M3 9, M4 17, M5 14, M6 4) and
+28.9 ps (``_far``, 56.9 um: M4 2, M5 17, M6 38). ``make signoff-c0-run``
+printed ``make signoff-c0-run: PASS``: C0 is signed off.
