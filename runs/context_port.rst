@@ -652,7 +652,7 @@ markers``). The repeater stands at (246.3, 41.7) um.
 at 6 threads beside C1's routing, printed ``SIGNOFF PASS esker_ec_c0: 31
 passed; not applicable: antenna, rebuilt, levels``, with ``PASS record 19
 of 19``, in 58 minutes with its project checks. Setup (func) +19.8 /
-+201.4 / +276.8 ps at SS / TT / FF, hold +18.7 / +11.2 / +4.9 ps, 79.1 mW
++201.3 / +276.7 ps at SS / TT / FF, hold +18.7 / +11.2 / +4.9 ps, 79.1 mW
 at TT on the workload, IR drop 1.01% (VDD) and 0.87% (VSS), 7,938.1 um2 of
 cells, worst clock-pin transition 26.8 ps at TT (limit 60), port registers
 within 15.1 ps of the mean clock arrival at SS (limit 55.5). Its project
