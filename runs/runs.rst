@@ -385,6 +385,38 @@ A dash marks a figure that the run did not reach.
      - 0
      - 0 (router)
      - the enable's gates straddle the strip four times; the timing ECO finds no move
+   * - B0 of the repaired context port, rounds 2 and 3 of ``make b0`` and ``make signoff-b0-run`` by hand in the A0 clone, record renewed at ``bc46351``
+     - SIGNOFF PASS under ``--release`` (30 checks), project checks pass
+     - +12.5
+     - 0
+     - +4.0
+     - not reported by the rounds' incremental routes
+     - 0 (router), DRC check passes
+     - 507 cells changed (311 added, 196 resized), 42 moved; clock nets within 70.3 ps at SS, 154.51 mW
+   * - C0's ECO moving 33 registers to a nearer clock leaf, at ``446cd92``, and ``make signoff-c0-run``
+     - SIGNOFF PASS under ``--release`` (31 checks); project checks fail on ``make clock-slews``, ``clknet_3_7__leaf_ring_clk`` at 85.8 ps at SS
+     - +19.8
+     - 0
+     - +4.9
+     - 50 edges in the ECO's global route, cleared by the detailed route
+     - 0 (router), DRC check passes
+     - 48 cells added, 3 resized; 79.1 mW
+   * - C1 on that C0 database, ``make signoff-c1`` and rounds 5 to 7 by hand at ``2d0f2c4`` and ``774b8ec``
+     - routing rounds; the finished database's markers on patched nets 16, 4, 1 and 1 after rounds 2, 5, 6 and 7; not finished
+     - -
+     - -
+     - -
+     - -
+     - 1 (finished database, round 7)
+     - 3 held nets released to route with the patch
+   * - C0's ECO with a repeater halfway along ``clknet_3_7__leaf_ring_clk``, at ``76a7117``, and ``make signoff-c0-run`` at ``5def836``
+     - SIGNOFF PASS under ``--release`` (31 checks), project checks pass, ``make signoff-c0-run: PASS`` in 58 min
+     - +19.8
+     - 0
+     - +4.9
+     - 227 in the ECO's global route, cleared by the detailed route
+     - 0 (router), DRC check passes
+     - 49 cells added, 3 resized; clock nets within 62.0 ps at SS (split net 37.4 and 28.9 ps), 79.1 mW
 
 Records
 -------
