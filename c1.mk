@@ -54,6 +54,7 @@ C1_ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/c1_eco
 C1_ECO_OBJECTS := $(FLOW_WORK)/objects/asap7/esker_ec/c1_eco
 C1_TOP_LAYER ?= M4
 C1_ROUTE_ROUNDS ?= 10
+C1_MACRO_STRIP ?= 0.1
 c1-eco: c1-synth
 	test -s $(C0_FINAL_ODB)
 	rm -rf $(C1_ECO_RESULTS) $(foreach kind,logs reports objects,$(FLOW_WORK)/$(kind)/asap7/esker_ec/c1_eco)
@@ -68,7 +69,7 @@ c1-eco: c1-synth
 	for round in $$(seq 1 $(C1_ROUTE_ROUNDS)); do \
 	  echo "C1 routing round $$round"; \
 	  C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
-	  C1_TOP_LAYER=$(C1_TOP_LAYER) C1_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_route_drc.rpt \
+	  C1_TOP_LAYER=$(C1_TOP_LAYER) C1_MACRO_STRIP=$(C1_MACRO_STRIP) C1_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_route_drc.rpt \
 	  C1_ROUTED_DEF=$(C1_ECO_OBJECTS)/routed.def C1_ROUTE_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt \
 	  C1_RELEASED_NETS=$(C1_ECO_OBJECTS)/released_nets.txt C1_ROUTED_NETS=$(C1_ECO_OBJECTS)/routed_nets.txt \
 	    $(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \

@@ -209,8 +209,43 @@ if {$markers > 0} {
       incr releases
       continue
     }
-    puts $out "$layer [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]\
-      [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]"
+    # A marker against a macro keeps the patch off that whole edge of the
+    # macro on the marker's layer: a strip C1_MACRO_STRIP um (0.1 unless
+    # given) wide outside the edge nearest the marker. The router met the
+    # M2 spacing of lane 1's coefficient macro at its east edge again after
+    # each keep-out of the marker's box alone, 0.117 um further along the
+    # edge each round. No cell pin lies in the strip, since every macro has
+    # a halo of at least 2 um.
+    set macro ""
+    foreach name $others {
+      if {[regexp {^inst:(.+)$} $name all inst_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+          set macro $inst
+        }
+      }
+    }
+    set box [list [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
+      [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]]
+    if {$macro ne ""} {
+      set strip_um [expr {[info exists ::env(C1_MACRO_STRIP)] ? $::env(C1_MACRO_STRIP) : 0.1}]
+      set strip [expr {round($strip_um * $micron)}]
+      set edge [$macro getBBox]
+      lassign $box bx1 by1 bx2 by2
+      set mx [expr {($bx1 + $bx2) / 2}]
+      set my [expr {($by1 + $by2) / 2}]
+      set gaps [list \
+        [list [expr {abs($mx - [$edge xMin])}] [list [expr {[$edge xMin] - $strip}] [$edge yMin] [$edge xMin] [$edge yMax]]] \
+        [list [expr {abs($mx - [$edge xMax])}] [list [$edge xMax] [$edge yMin] [expr {[$edge xMax] + $strip}] [$edge yMax]]] \
+        [list [expr {abs($my - [$edge yMin])}] [list [$edge xMin] [expr {[$edge yMin] - $strip}] [$edge xMax] [$edge yMin]]] \
+        [list [expr {abs($my - [$edge yMax])}] [list [$edge xMin] [$edge yMax] [$edge xMax] [expr {[$edge yMax] + $strip}]]]]
+      set box [lindex [lsort -integer -index 0 $gaps] 0 1]
+      puts "C1 route: keep-out along the edge of [$macro getName] on $layer: $box"
+    }
+    puts $out "$layer [join $box { }]"
   }
   close $out
   close $release
