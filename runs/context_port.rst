@@ -666,4 +666,7 @@ them::
 The ``shift`` lines are the same. At SS the two halves of the split net
 reach 37.4 ps (``_near``, 57.7 um: M2 14, M3 9, M4 17, M5 14, M6 4) and
 28.9 ps (``_far``, 56.9 um: M4 2, M5 17, M6 38). ``make signoff-c0-run``
-printed ``make signoff-c0-run: PASS``: C0 is signed off.
+printed ``make signoff-c0-run: PASS``: C0 is signed off. ``make c0-views
+c0-views-readback`` on the same database and run, one corner a session,
+printed ``readback c0: PASS``: 10, 22 and 12 rows passed at SS, TT and FF,
+none failed, the view at most 1.1 ps optimistic against flat timing.
