@@ -670,3 +670,69 @@ printed ``make signoff-c0-run: PASS``: C0 is signed off. ``make c0-views
 c0-views-readback`` on the same database and run, one corner a session,
 printed ``readback c0: PASS``: 10, 22 and 12 rows passed at SS, TT and FF,
 none failed, the view at most 1.1 ps optimistic against flat timing.
+
+C1 on C0's signed-off database
+------------------------------
+
+``make signoff-c1`` at ``5def836`` (ten routing rounds allowed) started on
+C0's final database once C0's ECO had ended, beside C0's release run. The
+patch took the same spares as before (``register
+u_input.error_event\[2\]$_SDFF_PP0_ on spare_2_SDFHx1_0``, ``register
+u_regs.errors\[3\]$_SDFF_PP0_ on spare_40_SDFHx1_0``). Rounds took 10 to
+12 minutes at 10 threads, peaking at about 6.3 GB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 68
+
+   * - Round
+     - Held nets released
+     - Keep-outs
+     - End
+   * - 1
+     - 0
+     - 0
+     - router: short on M2 at (9.931, 35.046) um, ``_06650_`` and ``c1_skip1_low``; ``_06650_`` released
+   * - 2
+     - 1
+     - 0
+     - router clean; finished database: 16 convex-corner markers on patched nets, 12 held nets released, 4 keep-outs
+   * - 3
+     - 13
+     - 4
+     - router clean; finished database: 7 markers, 7 held nets released
+   * - 4
+     - 20
+     - 4
+     - router clean; finished database: 4 markers, 3 held nets released, 1 keep-out
+   * - 5
+     - 23
+     - 5
+     - router: metal spacing on M2 at (50.740, 39.411) um between ``c1_sign0_clamped_n`` and lane 1's coefficient macro ``g_lane[1].u_coef0.u_macro``, at its east edge; keep-out
+   * - 6
+     - 23
+     - 6
+     - router: the same marker at (50.740, 39.294) um; keep-out
+   * - 7
+     - 23
+     - 7
+     - router: the same marker at (50.740, 39.186) um; keep-out
+   * - 8
+     - 23
+     - 9
+     - router clean; finished database: 1 marker, ``Corner Spacing`` on M3 at (65.538, 33.107) um between ``c1_skip0_clamped_n`` and ``u_input.beat_index[5]``; keep-out
+   * - 9
+     - 23
+     - 10
+     - router clean; finished database: 0 markers on patched nets (``C1 routing: no marker on a patched net after round 9``)
+
+Each keep-out of the macro marker's box alone moved the marker 0.108 to
+0.117 um south along the macro's east edge. ``eco/c1_route.tcl`` now
+keeps the patch off the nearest edge of a macro that a router marker names,
+on the marker's layer, with a strip 0.1 um wide (``21b8dd1``). The running
+recipe read the script anew for rounds 8 and 9, but round 7 had already
+written its marker's box, so the strip for lane 1's coefficient macro (M2,
+50.740 to 50.840 um by 2.160 to 44.160 um, as the rule's code gives it for
+that marker) was added to the keep-out list by hand before round 8 started;
+round 8 had no router marker. From scratch, the recipe would lay the strip
+after round 5, so its later rounds would differ from these.
