@@ -736,3 +736,67 @@ written its marker's box, so the strip for lane 1's coefficient macro (M2,
 that marker) was added to the keep-out list by hand before round 8 started;
 round 8 had no router marker. From scratch, the recipe would lay the strip
 after round 5, so its later rounds would differ from these.
+
+C1's sign-off run
+-----------------
+
+After round 9 the recipe wrote C1's final database, and ``make
+signoff-c1-run`` (``--release``, 6 threads) printed::
+
+   SIGNOFF FAIL esker_ec_c1 (not signed off): 28 passed; failed: frozen, electrical, record; not applicable: antenna, rebuilt, levels
+
+Equivalence against C1's synthesized netlist passed (161 of 161 outputs,
+7,475 of 7,475 register next states, 7,322 clocks and resets, 2,636 macro
+inputs), as did the bench, coverage (99.0% and 99.4%), mutants (28 of 30,
+19 of 20), gate simulation, routing, DRC, LVS, slack and clocks: setup
+(func) +19.8 / +201.4 / +276.7 ps at SS / TT / FF, hold +18.7 / +11.2 /
++4.9 ps, 79.1 mW at TT, IR drop 1.01% and 0.87%. The three failures:
+
+* ``frozen``, 13 of 17 items: ``base_layers``, ``clock_tree`` (``frozen.except
+  allows 4 changes``), ports, pins, pin order, outline, M7 to M9 and V6 to
+  V8 have 0 changes, and no exception name goes unmatched; M5, M6, V4 and
+  V5 have 3 changes each, on the nets ``net19510``, ``net19523`` and
+  ``net19529`` (``VIA45 gone from 32.796 33.276``, ``VIA56 gone from
+  32.796 36.496`` and likewise). Its figures: ``cells_added`` 2,
+  ``cells_removed`` 4, ``cells_resized`` 0, ``cells_moved`` 0,
+  ``nets_rerouted`` 75.
+* ``electrical``: at SS in both modes, 5 pins over the data limit of 140
+  ps, worst ``place19510/A`` at 168.5 ps and ``spare_2_INVx1_2/Y`` at
+  165.6 ps; TT and FF pass (worst 113.9 and 117.2 ps).
+* ``record``: ``excepted_endpoints`` 1,202 against 1,137 recorded on the
+  spare build (within 2%).
+
+The three nets are the descriptor register hold-loop buffers' outputs that
+the patch splits: in C0, ``net19510`` joins ``place19511/Y`` and
+``_60104_/A`` near x = 20 um to ``place19510/A`` at x = 66.7 um, and its
+route crosses lane 1's coefficient macro (x 34.0 to 50.7 um) on M6, from
+a via stack at (32.796, 33.276) um to one at x = 66.732 um. The patch moves
+``place19510/A`` to the clamped net ``c1_skip0_clamped_n``, driven by
+``spare_2_INVx1_2`` in island 2, and takes up the wires of both nets. C1's
+router may use M2 to M4 only, over which the macro is closed, so the
+clamped net goes round the macro, and ``place19510/A`` and the driver's
+output reach 168.5 and 165.6 ps at SS; ``net19510`` loses its M4 to M6 via
+stacks and its M6 wire, which the frozen check counts on M5, M6, V4 and V5.
+``net19523`` (to ``place19523/A``, now on ``c1_sign0_clamped_n``) and
+``net19529`` (to ``place19529/A``, now on ``c1_skip1_clamped_n``) are the
+same. On the earlier spare build the patch's nets had no wiring above M4,
+and its frozen check passed with these layers. A patch that keeps C0's
+layers above M4 must give each moved load its old bridge over the macro:
+cut the old net on M4 at the via stack's foot and join the clamped net
+there, so that the M6 wire and both stacks serve the moved load as
+before. Neither the patch nor the routing does that yet, so C1 is not
+signed off.
+
+The frozen check's count of 4 removed cells against 2 added: its own
+listings of both layouts (``frozen/start.txt``, ``frozen/final.txt``)
+hold 143,303 instances each, the same but for ``spare_2_SDFHx1_0`` and
+``spare_40_SDFHx1_0``, which C1 holds as
+``u_input.error_event[2]$_SDFF_PP0_`` and ``u_regs.errors[3]$_SDFF_PP0_``
+at the same places. Its netlists of both (``frozen/start.v``,
+``frozen/final.v``) differ in those two names and in two revision cells,
+``u_regs.u_revision[0].u_bit.u_high`` (TIEHIx1) and
+``u_regs.u_revision[1].u_bit.u_low`` (TIELOx1), which drive bit 0's and
+bit 1's value nets in C0 and are written with no connection in C1, where
+the straps of bits 0 and 1 have moved to the other cell of each pair. The
+two extra removals are therefore these two tie cells, which stay placed
+where they were: no change to the base layers, and none to the clock tree.
