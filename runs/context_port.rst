@@ -779,13 +779,20 @@ output reach 168.5 and 165.6 ps at SS; ``net19510`` loses its M4 to M6 via
 stacks and its M6 wire, which the frozen check counts on M5, M6, V4 and V5.
 ``net19523`` (to ``place19523/A``, now on ``c1_sign0_clamped_n``) and
 ``net19529`` (to ``place19529/A``, now on ``c1_skip1_clamped_n``) are the
-same. On the earlier spare build the patch's nets had no wiring above M4,
-and its frozen check passed with these layers. A patch that keeps C0's
+same. On the earlier spare build the frozen check passed with these
+layers, so the patched nets there had no wiring above M4. A patch that keeps C0's
 layers above M4 must give each moved load its old bridge over the macro:
 cut the old net on M4 at the via stack's foot and join the clamped net
 there, so that the M6 wire and both stacks serve the moved load as
 before. Neither the patch nor the routing does that yet, so C1 is not
 signed off.
+
+C1's project checks passed (``project checks c1: PASS``): its clock nets
+reach at most 62.2 / 53.0 / 50.9 ps at SS / TT / FF, hold cells are 3.55%
+of the cell area and SLVT cells 6.41%, and ``make c1-layers`` counts the
+wiring against C0's: M2, M3 and M4 gain 265.9, 227.9 and 277.0 um, M5 and
+M6 lose 6.5 and 112.7 um, V4 and V5 lose 6 vias each, M7 is unchanged.
+``make signoff-c1-run`` printed ``make signoff-c1-run: FAIL``.
 
 The frozen check's count of 4 removed cells against 2 added: its own
 listings of both layouts (``frozen/start.txt``, ``frozen/final.txt``)
