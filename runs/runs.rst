@@ -417,6 +417,14 @@ A dash marks a figure that the run did not reach.
      - 227 in the ECO's global route, cleared by the detailed route
      - 0 (router), DRC check passes
      - 49 cells added, 3 resized; clock nets within 62.0 ps at SS (split net 37.4 and 28.9 ps), 79.1 mW
+   * - C1 on C0's signed-off database, ``make signoff-c1`` at ``5def836`` (rounds 8 and 9 with the macro edge keep-out of ``21b8dd1``, its first strip added by hand)
+     - routing clean after nine rounds; SIGNOFF FAIL under ``--release`` (28 passed; frozen, electrical, record fail); project checks pass
+     - +19.8
+     - 0
+     - +4.9
+     - -
+     - 0 (router, finished database), DRC check passes
+     - M5, M6, V4, V5 changed on 3 patched nets; 5 pins over 140 ps at SS, worst 168.5 ps; 2 spares taken, 75 nets rerouted
 
 Records
 -------
