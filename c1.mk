@@ -38,7 +38,10 @@ c1-gate-check: c1-rtl
 
 # C1: the metal-only patch on C0's final database
 # eco/c1.tcl builds the patch from spares and writes the patched layout with
-# the wires of every patched net taken up. eco/c1_route.tcl routes those nets
+# the wires of every patched net taken up. Where a moved pin reached its old
+# driver across wiring above C1_TOP_LAYER, eco/c1_bridge.py gives that
+# wiring, as it stood in C0, to the pin's new net, and the router joins the
+# new net to it at the foot of its via stack. eco/c1_route.tcl routes those nets
 # in a session of their own, in which every other net is held, below the
 # layers that C1 keeps as in C0. A held net that a round finds shorted to a
 # patched net, where the patched net reaches its pin only across it, is
@@ -63,8 +66,11 @@ c1-eco: c1-synth
 	cp $(C0_ECO_RESULTS)/6_final.sdc $(C1_ECO_RESULTS)/6_1_fill.sdc
 	C1_PATCH=$(abspath eco/c1_patch.tcl) C1_START_ODB=$(abspath $(C0_FINAL_ODB)) \
 	C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
+	C1_START_DEF=$(C1_ECO_OBJECTS)/start.def C1_PINS=$(C1_ECO_OBJECTS)/pins.txt \
 		$(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
 		RUN_SCRIPT=$(abspath eco/c1.tcl) RUN_LOG_NAME_STEM=6_c1_patch
+	python3 eco/c1_bridge.py $(C1_ECO_OBJECTS)/start.def $(C1_ECO_OBJECTS)/patched.def \
+	  $(C1_ECO_OBJECTS)/pins.txt $(C1_TOP_LAYER) $(C1_ECO_OBJECTS)/bridges.txt
 	rm -f $(C1_ECO_OBJECTS)/keepouts.txt $(C1_ECO_OBJECTS)/released_nets.txt; \
 	for round in $$(seq 1 $(C1_ROUTE_ROUNDS)); do \
 	  echo "C1 routing round $$round"; \
@@ -72,6 +78,7 @@ c1-eco: c1-synth
 	  C1_TOP_LAYER=$(C1_TOP_LAYER) C1_MACRO_STRIP=$(C1_MACRO_STRIP) C1_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_route_drc.rpt \
 	  C1_ROUTED_DEF=$(C1_ECO_OBJECTS)/routed.def C1_ROUTE_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt \
 	  C1_RELEASED_NETS=$(C1_ECO_OBJECTS)/released_nets.txt C1_ROUTED_NETS=$(C1_ECO_OBJECTS)/routed_nets.txt \
+	  C1_BRIDGES=$(C1_ECO_OBJECTS)/bridges.txt \
 	    $(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
 	    RUN_SCRIPT=$(abspath eco/c1_route.tcl) RUN_LOG_NAME_STEM=6_c1_route_$$round || { \
 	    grep -q 'FLW-0961.*, [1-9][0-9]* of them keep-outs' \
@@ -79,7 +86,8 @@ c1-eco: c1-synth
 	    [ $$round -lt $(C1_ROUTE_ROUNDS) ] || { echo "C1 routing: router markers on patched nets after $$round rounds"; exit 1; }; \
 	    echo "C1 routing: router markers on patched nets in round $$round, kept out in the next"; continue; }; \
 	  python3 eco/c1_splice.py $(C1_ECO_OBJECTS)/patched.def $(C1_ECO_OBJECTS)/routed.def \
-	    $(C1_ECO_OBJECTS)/routed_nets.txt $(C1_ECO_OBJECTS)/spliced.def || exit 1; \
+	    $(C1_ECO_OBJECTS)/routed_nets.txt $(C1_ECO_OBJECTS)/spliced.def \
+	    --bridges $(C1_ECO_OBJECTS)/bridges.txt || exit 1; \
 	  C1_SPLICED_DEF=$(C1_ECO_OBJECTS)/spliced.def \
 	    $(C1_ORFS) FLOW_VARIANT=c1_eco run RUN_SCRIPT=$(abspath eco/c1_finish.tcl) \
 	    RUN_LOG_NAME_STEM=6_c1_finish_$$round || exit 1; \
@@ -197,6 +205,7 @@ c1-ci: c1-rtl c1-tb b0-constraints
 	signoff run $(C1_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c1_ci
 	$(MAKE) --no-print-directory c1-gate-check
 	$(MAKE) --no-print-directory c1-model-check
+	BRIDGE_OUT=$(abspath $(BUILD))/bridge_test tests/bridge/run.sh
 
 .PHONY: c1-ci
 

@@ -9,6 +9,11 @@ read_db $::env(C1_START_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# The start layout as DEF, whose wiring eco/c1_bridge.py reads
+if {[info exists ::env(C1_START_DEF)]} {
+  write_def $::env(C1_START_DEF)
+}
+
 # Find an instance pin, or stop
 proc find_pin {inst_name pin_name {masters *}} {
   set inst [$::block findInst $inst_name]
@@ -364,6 +369,42 @@ foreach object $held_flags {
   if {[$object isValid]} {
     $object setDoNotTouch true
   }
+}
+
+# The pins of every patched net, for eco/c1_bridge.py
+# With the routing layers' levels, the vias' layers and each pin's box and
+# net after the patch, the bridge step finds the wiring above the layers
+# that C1 may change that a moved pin still needs.
+if {[info exists ::env(C1_PINS)]} {
+  set handle [open $::env(C1_PINS) w]
+  puts $handle "units [$block getDefUnits]"
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      puts $handle "layer [$layer getName] [$layer getRoutingLevel]"
+    }
+  }
+  foreach via [concat [[ord::get_db_tech] getVias] [$block getVias]] {
+    puts $handle "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+  }
+  foreach {name net} $patched_nets {
+    if {[$block findNet $name] == "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set layers {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] != "NULL"} {
+            lappend layers [[$shape getTechLayer] getName]
+          }
+        }
+      }
+      puts $handle [list pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}[lsort -unique $layers]]
+    }
+  }
+  close $handle
 }
 
 # Take up the wires of every patched net

@@ -120,6 +120,121 @@ foreach net [$block getNets] {
 }
 puts "C1 route: $held nets held as $shapes special shapes"
 
+# Bridges
+# A patched net that keeps wiring above C1_TOP_LAYER from the start layout
+# (eco/c1_bridge.py) reaches the pins beyond that wiring through it, and the
+# router joins the net to it at its feet. For the router the kept wiring is
+# held on a special net of its own with those pins, and each foot, a via
+# from C1_TOP_LAYER, becomes a pin of the patched net: the via's box on that
+# layer. The held copy of a foot via is its upper box alone, so that only
+# the pin stands on C1_TOP_LAYER there; the router makes no via above that
+# layer. The splice puts the kept wiring and the pins back.
+set bridged 0
+if {[info exists ::env(C1_BRIDGES)] && [file exists $::env(C1_BRIDGES)]} {
+  set tech [ord::get_db_tech]
+  set far [dict create]
+  set feet [dict create]
+  set handle [open $::env(C1_BRIDGES)]
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    switch [lindex $line 0] {
+      pin {
+        dict lappend far [lindex $line 1] [lrange $line 2 3]
+      }
+      foot {
+        dict lappend feet [lindex $line 1] [lrange $line 2 5]
+      }
+      default {
+        utl::error FLW 965 "Unreadable bridge line: $line"
+      }
+    }
+  }
+  close $handle
+  foreach name [dict keys $far] {
+    set net [$block findNet $name]
+    if {$net == "NULL" || ![dict exists $patched $name] || [$net getWire] == "NULL" || ![dict exists $feet $name]} {
+      utl::error FLW 966 "Bridged net $name is not a patched net with kept wiring and feet in $::env(C1_PATCHED_DEF)."
+    }
+    set points [dict create]
+    foreach foot [dict get $feet $name] {
+      lassign $foot via_name layer_name x y
+      dict set points "$via_name $x $y" $layer_name
+    }
+    set holder [odb::dbNet_create $block c1_hold_$name]
+    set swire [odb::dbSWire_create $holder ROUTED]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          set via [$box getTechVia]
+          if {$via == "NULL"} {
+            set via [$box getVia]
+          }
+          set key "[$via getName] $x $y"
+          if {[dict exists $points $key]} {
+            set top [$via getTopLayer]
+            foreach part [$via getBoxes] {
+              if {[$part getTechLayer] == $top} {
+                odb::dbSBox_create $swire $top [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                  [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}] NONE
+              }
+            }
+            dict set points $key done
+          } else {
+            odb::dbSBox_create $swire $via $x $y NONE
+          }
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    foreach pin [dict get $far $name] {
+      lassign $pin inst_name pin_name
+      set inst [$block findInst $inst_name]
+      set iterm [expr {$inst == "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+      if {$iterm == "NULL" || [$iterm getNet] != $net} {
+        utl::error FLW 967 "Bridged pin $inst_name/$pin_name is not on $name."
+      }
+      $iterm disconnect
+      $iterm connect $holder
+    }
+    $holder setSpecial
+    set index 0
+    foreach foot [dict get $feet $name] {
+      lassign $foot via_name layer_name x y
+      if {[dict get $points "$via_name $x $y"] ne "done"} {
+        utl::error FLW 968 "No foot via $via_name at $x $y in the kept wiring of $name."
+      }
+      set via [$tech findVia $via_name]
+      if {$via == "NULL"} {
+        set via [$block findVia $via_name]
+      }
+      set layer [$tech findLayer $layer_name]
+      set bterm [odb::dbBTerm_create $net c1_foot_${name}_$index]
+      $bterm setIoType OUTPUT
+      $bterm setSigType SIGNAL
+      set bpin [odb::dbBPin_create $bterm]
+      foreach part [$via getBoxes] {
+        if {[$part getTechLayer] == $layer} {
+          odb::dbBox_create $bpin $layer [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]
+        }
+      }
+      $bpin setPlacementStatus FIRM
+      incr index
+    }
+    puts "C1 route: $name reaches [llength [dict get $far $name]] pins through its kept wiring, joined at $index feet"
+    incr bridged
+  }
+}
+puts "C1 route: $bridged bridged nets"
+
 # Keep-outs at the markers of earlier rounds
 # The router does not apply the convex-corner spacing rule between a routed
 # wire and a special wire. eco/c1_markers.tcl finds such markers in the
