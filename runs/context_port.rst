@@ -807,3 +807,98 @@ bit 1's value nets in C0 and are written with no connection in C1, where
 the straps of bits 0 and 1 have moved to the other cell of each pair. The
 two extra removals are therefore these two tie cells, which stay placed
 where they were: no change to the base layers, and none to the clock tree.
+
+C1 with C0's bridges kept
+-------------------------
+
+``eco/c1_bridge.py`` (``b3cc94a``) gives each moved pin the wiring above
+M4 that reached it in C0: for ``net19510``, ``net19523`` and ``net19529``
+it printed, in ``make c1-eco`` in the C0 working build at ``b3cc94a``::
+
+   c1_bridge: net19510's wiring above M4 goes to c1_skip0_clamped_n: 7 statements held, 7 below them to place19510/A; feet at 32.796 33.276
+   c1_bridge: net19523's wiring above M4 goes to c1_sign0_clamped_n: 7 statements held, 6 below them to place19523/A; feet at 17.388 33.036
+   c1_bridge: net19529's wiring above M4 goes to c1_skip1_clamped_n: 9 statements held, 6 below them to place19529/A; feet at 18.204 32.22
+
+The router joined each clamped net to its foot on M4. The recipe's ten
+rounds (10 to 13 minutes each at 10 threads) ended with ``C1 routing:
+markers on patched nets after 10 rounds``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 68
+
+   * - Round
+     - Held nets released
+     - Keep-outs
+     - End
+   * - 1
+     - 0
+     - 0
+     - router: short on M2 at (9.931, 34.902) um, ``c1_skip1_low`` and the clock net ``clknet_leaf_10_clk_regs``; keep-out
+   * - 2
+     - 0
+     - 1
+     - router: short on M2 at (10.039, 35.046) um, ``_06650_`` and ``c1_skip1_low``; ``_06650_`` released
+   * - 3
+     - 1
+     - 1
+     - router clean; finished database: 13 markers on patched nets, among them ``Min Area`` on M4 at ``c1_skip0_clamped_n``'s foot (32.749, 33.264) um; 9 held nets released, 4 keep-outs
+   * - 4
+     - 10
+     - 5
+     - router: 3 markers against the keep-outs alone (the foot's keep-out); finished database: 5 markers
+   * - 5
+     - 14
+     - 6
+     - the same at the router; finished database: 4 markers
+   * - 6
+     - 17
+     - 7
+     - finished database: 10 markers
+   * - 7
+     - 24
+     - 8
+     - finished database: 6 markers
+   * - 8
+     - 29
+     - 8
+     - finished database: 5 markers
+   * - 9
+     - 33
+     - 9
+     - finished database: 6 markers
+   * - 10
+     - 39
+     - 9
+     - finished database: 5 markers; the recipe stops
+
+From round 4 on, every marker in the finished databases (41 in rounds 4
+to 10) is a convex-corner spacing marker, 15 on M2 and 26 on M3, each on a
+net routed in that round; 40 of them lie in island 2's neighbourhood (x
+11 to 31 um, y 32.7 to 38.4 um), where the patch's gates and two of the
+feet stand, and one at x = 112.2 um on ``c1_error_event_q2_n``. The router does not apply that rule between a
+routed and a held wire. Each release lets the router move the released
+net's wiring, and the next round finds markers at its neighbours, so the
+count does not fall. The keep-out made from round 3's
+``Min Area`` marker covers ``c1_skip0_clamped_n``'s foot, the pin that the
+router must reach there, so from round 4 on the router reports its short
+and end-of-line markers against that keep-out (judged again in the
+finished database, where the foot is clean).
+
+Round 9's finished database (``6_1_fill.odb``, copied as a ``6_final.odb``
+of its own) was given to ``signoff run signoff/esker_ec_c1.toml --only
+frozen,electrical``, which printed::
+
+   PASS  frozen       17 of 17 items passed, 218 s
+   FAIL  electrical   11 of 13 items passed, 412 s
+           fail slew/func/SS: 4 pins over; worst place19523/A 0.1782 ns (at most 0.14), spare_2_NAND2x1_2/Y 0.1772 ns (at most 0.14)
+
+So the bridges keep M5 to M9 and V4 to V8 as in C0. The clamped nets'
+spare drivers, an INVx1 and a NAND2x1, now drive the kept M6 wire and
+its stacks, but from island 2 each first reaches its foot on M2 to M4
+(10.5 um west for ``c1_sign0_clamped_n``), and at SS that leaves four
+pins over the 140 ps data limit; in C0 the same wire had a BUFx2 repeater
+of the LVT library behind it. C1 stays not signed off: its patch needs
+stronger drivers on the three bridged nets, and its routing needs a rule
+that ends the corner-spacing markers between routed and held wires in
+island 2's neighbourhood.

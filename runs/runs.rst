@@ -425,6 +425,14 @@ A dash marks a figure that the run did not reach.
      - -
      - 0 (router, finished database), DRC check passes
      - M5, M6, V4, V5 changed on 3 patched nets; 5 pins over 140 ps at SS, worst 168.5 ps; 2 spares taken, 75 nets rerouted
+   * - C1 with C0's bridges kept (``eco/c1_bridge.py``), ``make c1-eco`` with the scripts of ``b3cc94a``, then ``signoff run --only frozen,electrical`` on round 9's finished database
+     - ten routing rounds end with 5 markers on patched nets; frozen passes (17 of 17), electrical fails (4 pins over 140 ps at SS, worst 178.2 ps)
+     - -
+     - -
+     - -
+     - -
+     - 5 (finished database, round 10)
+     - 3 bridged nets keep their M6 wire and via stacks; 39 held nets released, 9 keep-outs
 
 Records
 -------
