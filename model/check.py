@@ -300,12 +300,16 @@ def test_block_round_trips():
     print("    %d blocks of every size, class and density (%d symbols) decode back" % (len(blocks), symbols))
 
 
+# Folders of tests/cases that hold layout test inputs, not bench cases
+LAYOUT_FOLDERS = ("c1_bridge",)
+
+
 def test_cases(cases_folder):
     problems = []
     with tempfile.TemporaryDirectory(prefix="esker_cases_") as scratch:
         write(scratch, generate(list(BUILDERS), report=lambda line: print("    " + line)))
         expected = sorted(os.listdir(scratch))
-        present = sorted(name for name in os.listdir(cases_folder) if name != C1_FOLDER) \
+        present = sorted(name for name in os.listdir(cases_folder) if name not in (C1_FOLDER,) + LAYOUT_FOLDERS) \
             if os.path.isdir(cases_folder) else []
         expect(present == expected, "%s holds %s, the generator writes %s" % (cases_folder, present, expected))
         for name in expected:
