@@ -38,15 +38,22 @@ set registers {
 
 # Gates from spares, each with its output net named after it
 # A gate with a third field is placed near that source or cell, and the
-# others at the mean of what they connect.
+# others at the mean of what they connect. The three clamped nets keep the
+# M6 wire and via stacks that carried them over lane 1's coefficient macro
+# in C0 (eco/c1_bridge.py), so each is driven by a spare repeater beside its
+# gate: with the INVx1 and NAND2x1 alone, four of their pins reached 178 ps
+# at SS, against the 140 ps limit.
 set gates {
   skip_high         {NOR2x1_ASAP7_75t_R  {A skip3_n B skip2_n}}
   skip0_low         {NOR2x1_ASAP7_75t_R  {A skip0_n B skip_high}}
-  skip0_clamped_n   {INVx1_ASAP7_75t_R   {A skip0_low}}
+  skip0_clamped_inv {INVx1_ASAP7_75t_R   {A skip0_low}}
+  skip0_clamped_n   {BUFx4_ASAP7_75t_R   {A skip0_clamped_inv} skip0_clamped_inv}
   skip1_low         {NOR2x1_ASAP7_75t_R  {A skip1_n B skip_high}}
-  skip1_clamped_n   {INVx1_ASAP7_75t_R   {A skip1_low}}
+  skip1_clamped_inv {INVx1_ASAP7_75t_R   {A skip1_low}}
+  skip1_clamped_n   {BUFx4_ASAP7_75t_R   {A skip1_clamped_inv} skip1_clamped_inv}
   sign0             {INVx1_ASAP7_75t_R   {A sign0_n}}
-  sign0_clamped_n   {NAND2x1_ASAP7_75t_R {A sign0 B sign1_n}}
+  sign0_clamped_nand {NAND2x1_ASAP7_75t_R {A sign0 B sign1_n}}
+  sign0_clamped_n   {BUFx2_ASAP7_75t_R   {A sign0_clamped_nand} sign0_clamped_nand}
   skip_low_any      {NAND2x1_ASAP7_75t_R {A skip0_n B skip1_n}}
   skip_range_n      {NAND2x1_ASAP7_75t_R {A skip_high B skip_low_any}}
   sign_range        {NOR2x1_ASAP7_75t_R  {A sign0_n B sign1_n}}

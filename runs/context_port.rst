@@ -902,3 +902,38 @@ of the LVT library behind it. C1 stays not signed off: its patch needs
 stronger drivers on the three bridged nets, and its routing needs a rule
 that ends the corner-spacing markers between routed and held wires in
 island 2's neighbourhood.
+
+C1 with repeaters on the bridged nets
+-------------------------------------
+
+``eco/c1_patch.tcl`` now drives each bridged net from a spare repeater
+beside its gate: ``skip0_clamped_n`` and ``skip1_clamped_n`` from a BUFx4,
+``sign0_clamped_n`` from a BUFx2. ``make c1-eco`` in the C0 working build,
+with this patch and the scripts of ``b3cc94a``, printed among its
+placements::
+
+   C1 patch: skip0_clamped_inv INVx1_ASAP7_75t_R on spare_0_INVx1_2
+   C1 patch: skip0_clamped_n BUFx4_ASAP7_75t_R on spare_0_BUFx4_0
+   C1 patch: skip1_clamped_inv INVx1_ASAP7_75t_R on spare_0_INVx1_0
+   C1 patch: skip1_clamped_n BUFx4_ASAP7_75t_R on spare_2_BUFx4_0
+   C1 patch: sign0_clamped_nand NAND2x1_ASAP7_75t_R on spare_0_NAND2x1_1
+   C1 patch: sign0_clamped_n BUFx2_ASAP7_75t_R on spare_0_BUFx2_1
+   C1 patch: error_event_far_n BUFx4_ASAP7_75t_R on spare_3_BUFx4_0
+
+and 59 nets to route. The first repeater of the error event's chain, which
+took island 2's BUFx4 before, now stands in island 3. Its first rounds:
+round 1, a short on M2 with ``_06650_`` (released); rounds 2, 3 and 4,
+router clean, with 10, 6 and 7 convex-corner markers on patched nets in
+the finished database, and 1, 9 and 14 held nets released.
+
+Round 3's finished database, copied as a ``6_final.odb`` of its own, was
+given to ``signoff run signoff/esker_ec_c1.toml --only
+frozen,electrical``::
+
+   PASS  frozen       17 of 17 items passed, 197 s
+   PASS  electrical   13 of 13 items passed, 380 s
+
+At SS the worst pin is ``place15688/A`` at 125.8 ps (limit 140), in both
+modes, outside the patch. Timing, equivalence and the other checks were
+not run on it. The corner-spacing markers of the routing rounds remain;
+they keep C1 from a final database.
