@@ -921,10 +921,51 @@ placements::
    C1 patch: error_event_far_n BUFx4_ASAP7_75t_R on spare_3_BUFx4_0
 
 and 59 nets to route. The first repeater of the error event's chain, which
-took island 2's BUFx4 before, now stands in island 3. Its first rounds:
-round 1, a short on M2 with ``_06650_`` (released); rounds 2, 3 and 4,
-router clean, with 10, 6 and 7 convex-corner markers on patched nets in
-the finished database, and 1, 9 and 14 held nets released.
+took island 2's BUFx4 before, now stands in island 3. Its rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 68
+
+   * - Round
+     - Held nets released
+     - Keep-outs
+     - End
+   * - 1
+     - 0
+     - 0
+     - router: short on M2 with ``_06650_``; released
+   * - 2
+     - 1
+     - 0
+     - router clean; finished database: 10 markers on patched nets
+   * - 3
+     - 9
+     - 2
+     - router clean; finished database: 6 markers
+   * - 4
+     - 14
+     - 3
+     - router clean; finished database: 7 markers
+   * - 5
+     - 19
+     - 5
+     - router clean; finished database: 3 markers
+   * - 6
+     - 21
+     - 6
+     - router clean; finished database: 1 marker
+   * - 7
+     - 22
+     - 6
+     - router clean; finished database: 1 marker, ``Corner Spacing`` on M4 at (23.246, 33.048) um
+   * - 8
+     - 23
+     - 6
+     - router clean; finished database: 4 markers
+
+Every marker of rounds 2 to 8 is a convex-corner spacing marker; the
+run's later rounds were still going when this record was written.
 
 Round 3's finished database, copied as a ``6_final.odb`` of its own, was
 given to ``signoff run signoff/esker_ec_c1.toml --only
