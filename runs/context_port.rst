@@ -963,9 +963,16 @@ took island 2's BUFx4 before, now stands in island 3. Its rounds:
      - 23
      - 6
      - router clean; finished database: 4 markers
+   * - 9
+     - 26
+     - 7
+     - router clean; finished database: 3 markers
+   * - 10
+     - 29
+     - 7
+     - router clean; finished database: 6 markers; ``C1 routing: markers on patched nets after 10 rounds``
 
-Every marker of rounds 2 to 8 is a convex-corner spacing marker; the
-run's later rounds were still going when this record was written.
+Every marker of rounds 2 to 10 is a convex-corner spacing marker.
 
 Round 3's finished database, copied as a ``6_final.odb`` of its own, was
 given to ``signoff run signoff/esker_ec_c1.toml --only

@@ -434,12 +434,12 @@ A dash marks a figure that the run did not reach.
      - 5 (finished database, round 10)
      - 3 bridged nets keep their M6 wire and via stacks; 39 held nets released, 9 keep-outs
    * - C1 with a spare repeater on each bridged net (``5fcc1a8``'s patch), ``make c1-eco`` in the C0 working build, then ``signoff run --only frozen,electrical`` on round 3's finished database
-     - frozen passes (17 of 17), electrical passes (13 of 13, worst pin at SS 125.8 ps); rounds 2 to 8 end with 10, 6, 7, 3, 1, 1 and 4 markers on patched nets
+     - frozen passes (17 of 17), electrical passes (13 of 13, worst pin at SS 125.8 ps); rounds 2 to 10 end with 10, 6, 7, 3, 1, 1, 4, 3 and 6 markers on patched nets; the recipe stops after ten rounds
      - -
      - -
      - -
      - -
-     - 4 (finished database, round 8)
+     - 6 (finished database, round 10)
      - BUFx4, BUFx4 and BUFx2 behind the clamped gates; 59 nets to route
 
 Records
