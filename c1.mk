@@ -49,10 +49,10 @@ c1-gate-check: c1-rtl
 # those layers and it is no clock net. The routed nets' wiring is spliced
 # into the patched layout, which becomes the fill stage's database of the
 # c1_eco variant. A round that leaves markers on patched nets makes them
-# keep-outs, or releases the held net they pair with, for the next; on C0's
-# final database of the repaired RTL the finished database's markers fell
-# 16, 4, 1, 1 over rounds 2, 5, 6 and 7, so the recipe allows ten rounds
-# and stops at the first without a marker.
+# keep-outs, or releases the held net they pair with, for the next; a
+# convex-corner marker releases its held net only when its pair comes back
+# (eco/c1_markers.tcl). The recipe allows ten rounds and stops at the first
+# without a marker.
 C1_ECO_RESULTS := $(FLOW_WORK)/results/asap7/esker_ec/c1_eco
 C1_ECO_OBJECTS := $(FLOW_WORK)/objects/asap7/esker_ec/c1_eco
 C1_TOP_LAYER ?= M4
@@ -71,7 +71,7 @@ c1-eco: c1-synth
 		RUN_SCRIPT=$(abspath eco/c1.tcl) RUN_LOG_NAME_STEM=6_c1_patch
 	python3 eco/c1_bridge.py $(C1_ECO_OBJECTS)/start.def $(C1_ECO_OBJECTS)/patched.def \
 	  $(C1_ECO_OBJECTS)/pins.txt $(C1_TOP_LAYER) $(C1_ECO_OBJECTS)/bridges.txt
-	rm -f $(C1_ECO_OBJECTS)/keepouts.txt $(C1_ECO_OBJECTS)/released_nets.txt; \
+	rm -f $(C1_ECO_OBJECTS)/keepouts.txt $(C1_ECO_OBJECTS)/released_nets.txt $(C1_ECO_OBJECTS)/marker_pairs.txt; \
 	for round in $$(seq 1 $(C1_ROUTE_ROUNDS)); do \
 	  echo "C1 routing round $$round"; \
 	  C1_PATCHED_DEF=$(C1_ECO_OBJECTS)/patched.def C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/patched_nets.txt \
@@ -94,7 +94,7 @@ c1-eco: c1-synth
 	  if C1_CHECK_ODB=$(C1_ECO_RESULTS)/6_1_fill.odb C1_PATCHED_NETS=$(C1_ECO_OBJECTS)/routed_nets.txt \
 	    C1_CHECK_RPT=$(FLOW_WORK)/reports/asap7/esker_ec/c1_eco/c1_markers_$$round.rpt \
 	    C1_CHECK_BLOCKS=$(C1_ECO_OBJECTS)/keepouts.txt C1_TOP_LAYER=$(C1_TOP_LAYER) \
-	    C1_RELEASED_NETS=$(C1_ECO_OBJECTS)/released_nets.txt \
+	    C1_RELEASED_NETS=$(C1_ECO_OBJECTS)/released_nets.txt C1_MARKER_PAIRS=$(C1_ECO_OBJECTS)/marker_pairs.txt \
 	    $(C1_ORFS) FLOW_VARIANT=c1_eco NUM_CORES=$(ROUTE_CORES) run \
 	    RUN_SCRIPT=$(abspath eco/c1_markers.tcl) RUN_LOG_NAME_STEM=6_c1_markers_$$round; then \
 	    echo "C1 routing: no marker on a patched net after round $$round"; break; \

@@ -143,14 +143,32 @@ proc releasable {net} {
 
 # Releases and keep-outs for the markers that touch a patched net
 # The router applies the convex-corner rule between two routed wires, but
-# not between a routed and a held one: a marker between a patched net and
-# one held net that may be released releases that net, which the next
-# round routes with the patch (C1_RELEASED_NETS); any other marker on a
-# patched net becomes a keep-out.
+# not between a routed and a held one. A released net is routed again with
+# the patch and moves, so releasing at every such marker moved the markers
+# on to the released nets' neighbours, round after round. A convex-corner
+# marker between a patched net and one held net therefore becomes a
+# keep-out the first time that pair is seen (C1_MARKER_PAIRS lists the
+# pairs seen); when the same pair comes back in a later round, the held
+# net is released, if it may be, and the next round routes it with the
+# patch (C1_RELEASED_NETS). A marker of another kind between a patched net
+# and one held net that may be released releases that net at once; any
+# other marker on a patched net becomes a keep-out.
+set seen {}
+if {[file exists $::env(C1_MARKER_PAIRS)]} {
+  set handle [open $::env(C1_MARKER_PAIRS)]
+  while {[gets $handle line] >= 0} {
+    if {$line ne ""} {
+      dict set seen $line 1
+    }
+  }
+  close $handle
+}
+set new {}
 set total 0
 set touching 0
 set out [open $::env(C1_CHECK_BLOCKS) a]
 set release [open $::env(C1_RELEASED_NETS) a]
+set pairs [open $::env(C1_MARKER_PAIRS) a]
 set micron [$block getDbUnitsPerMicron]
 dict for {key sources} $first {
   if {![dict exists $second $key]} {
@@ -175,9 +193,17 @@ dict for {key sources} $first {
       }
     }
     if {[llength $others] == 1 && [releasable [$block findNet [lindex $others 0]]]} {
-      puts $release [lindex $others 0]
-      puts "C1 markers: [lindex $others 0] released for the next round"
-      continue
+      set pair [join [lsort $names] { }]
+      if {$kind ne "Corner Spacing" || [dict exists $seen $pair]} {
+        puts $release [lindex $others 0]
+        puts "C1 markers: [lindex $others 0] released for the next round"
+        continue
+      }
+      if {![dict exists $new $pair]} {
+        puts $pairs $pair
+        dict set new $pair 1
+      }
+      puts "C1 markers: first marker of $pair, kept out in the next round"
     }
     puts $out "$layer [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]\
       [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]"
@@ -185,6 +211,7 @@ dict for {key sources} $first {
 }
 close $out
 close $release
+close $pairs
 puts "C1 markers: $total markers in both passes, $touching on patched nets"
 if {$touching > 0} {
   utl::error FLW 974 "$touching router markers on patched nets."
