@@ -302,9 +302,12 @@ so the block that the reset cut is lost and the next one is coded.
 ``coef_desc[31:17]`` is ignored.
 
 A beat with both words nonzero costs one more cycle only when the lane's
-two-word write queue already holds a word. A block is ready for its lane
-three cycles after its last beat is taken, and a lane counts the block that
-it is filling among its two.
+two-word write queue already holds a word. A block is ready for its lane at
+the second edge after the input stage takes its last beat into the lane.
+That is three cycles after the port takes the beat, or later when the beat
+waits in the stage, for room in its lane or because it or a beat ahead of
+it costs one more cycle. A lane counts the block that it is filling among
+its two.
 
 Lane byte output
 ----------------
@@ -380,7 +383,10 @@ Meanwhile the port takes every word except a command for that lane, so the
 other lane's loads and saves are taken and run; a command for the waiting
 save's lane is not taken until that save has ended. A save of the other
 lane that arrives while that lane codes too is taken into the port's input
-register and held there, with ``ctx_in_ready`` low, until its lane is idle.
+register and held there, with ``ctx_in_ready`` low, until its lane is idle
+or the waiting save starts. In the second case it then waits in the slot,
+and once the first save has ended the port again takes every word except a
+command for its lane.
 
 A load holds ``ctx_in``, and every command behind it, until its lane is
 idle: its command word is taken into the input register and held there
@@ -607,10 +613,10 @@ follows.
        for either lane, until its lane is idle.
    * - A load or save of an idle lane taken as the lane's block becomes
        ready
-     - A command taken at or before the edge at which the lane's block
-       becomes ready goes first. One taken at a later edge waits for the
-       tile that the block starts. A load taken at the next edge, at which
-       the tile starts, has its first image word taken at once and the
+     - A command taken before the edge at which the lane's block becomes
+       ready goes first. One taken at that edge or later waits for the tile
+       that the block starts, and a load taken at that edge has its first
+       image word taken at the next edge, at which the tile starts, and the
        rest after the tile.
    * - A block for a lane that has not been loaded
      - The block is taken into the lane's buffer and waits for the load.

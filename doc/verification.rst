@@ -136,7 +136,7 @@ when:
   every word on ``ctx_in`` and through a save, a lane's gate for each image
   word of its load, and a lane's gate at edge 4 after the last beat of a
   block that the loaded and idle lane may start, which is the first edge
-  after the block is ready;
+  after the block is ready when that beat does not wait in the input stage;
 * a gate is open at or after its closing edge while its unit is idle.
 
 A lane clock that misses a bank read of a save shows as a wrong saved word.
