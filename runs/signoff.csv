@@ -58,7 +58,7 @@ esker_ec_c1,bench_workload_start_ns,2371.3
 esker_ec_c1,cell_area_um2,7805.56
 esker_ec_c1,core_area_um2,27077
 esker_ec_c1,die_area_um2,28875.4
-esker_ec_c1,excepted_endpoints,1137
+esker_ec_c1,excepted_endpoints,1202
 esker_ec_c1,exceptions,34
 esker_ec_c1,hold_slack_ns,0.005128
 esker_ec_c1,max_delays_ns,1.1
@@ -66,5 +66,5 @@ esker_ec_c1,period_ns,1.111
 esker_ec_c1,power_mw,78.1049
 esker_ec_c1,setup_slack_ns,0.014699
 esker_ec_c1,synth_cells,50444
-esker_ec_c1,timed_endpoints,32745
+esker_ec_c1,timed_endpoints,33013
 esker_ec_c1,wire_length_um,389576
