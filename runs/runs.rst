@@ -441,6 +441,14 @@ A dash marks a figure that the run did not reach.
      - -
      - 6 (finished database, round 10)
      - BUFx4, BUFx4 and BUFx2 behind the clamped gates; 59 nets to route
+   * - C1 with corner-spacing markers kept out before a release (``66f3fb0``), ``make c1-eco`` in the C0 working build, its record renewed, then ``make signoff-c1-run`` at ``f1c3a7e``
+     - routing clean after five rounds (finished-database markers 10, 1, 1, 0 from round 2); SIGNOFF PASS under ``--release`` (31 checks); project checks pass
+     - +19.8
+     - 0
+     - +4.8
+     - -
+     - 0 (router, finished database), DRC check passes
+     - 11 keep-outs, 2 held nets released; 61 nets rerouted; worst data pin at SS 125.8 ps; 79.10 mW
 
 Records
 -------
