@@ -155,3 +155,25 @@ lane stopped at once at its ``test -s`` of C0's final database, C1's lane
 went on through C1's RTL copy and synthesis and stopped at the same test,
 and make ended with status 2 after 4 minutes 42 seconds. The lanes have not
 yet run on a C0 final database.
+
+Clean runs at af399be and f1c3a7e
+---------------------------------
+
+One ``make signoff`` was started at 09:24 in a clean clone of ``af399be``
+with its own empty build folder, at the pinned thread counts, beside C1's
+routing rounds, record run, sign-off run and views in the C0 working build
+(``context_port.rst``, "C1 with corner-spacing markers kept out first").
+Of the files that ``make signoff`` reads, none changed between
+``af399be`` and the commits that C1's work then added (``git diff --stat
+af399be`` lists ``c1.mk``, ``eco/c1_markers.tcl``, ``doc/``, ``runs/`` and
+the README).
+
+One ``make signoff-c0`` was started at 11:03 in a clean clone of
+``f1c3a7e``, which holds C1's routing rule and its renewed record, with
+``scripts/route_hold.sh`` beside both runs. It reached C0's detailed route
+at 12:28 (synthesis 5 minutes, A0's placement and C0's floorplan 30,
+placement 20, clock tree 9, global route 19, all beside the other runs).
+The route holder kept that route running and held B0's first ECO round
+of ``make signoff`` from 12:33. From those times the run could not end
+before this session's stop, so it was stopped by hand at 12:41, and the
+held round went on. It is not in the run table.
