@@ -163,10 +163,10 @@ One ``make signoff`` was started at 09:24 in a clean clone of ``af399be``
 with its own empty build folder, at the pinned thread counts, beside C1's
 routing rounds, record run, sign-off run and views in the C0 working build
 (``context_port.rst``, "C1 with corner-spacing markers kept out first").
-Of the files that ``make signoff`` reads, none changed between
-``af399be`` and the commits that C1's work then added (``git diff --stat
-af399be`` lists ``c1.mk``, ``eco/c1_markers.tcl``, ``doc/``, ``runs/`` and
-the README).
+``git diff --stat af399be`` over the commits that C1's work then added
+lists ``c1.mk``, ``eco/c1_markers.tcl``, ``doc/``, the README and
+``runs/``; of these ``make signoff`` reads only ``runs/signoff.csv``, in
+which two of C1's rows changed and A0's and B0's did not.
 
 One ``make signoff-c0`` was started at 11:03 in a clean clone of
 ``f1c3a7e``, which holds C1's routing rule and its renewed record, with
