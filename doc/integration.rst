@@ -284,12 +284,12 @@ from stalling, and the interface document gives each protocol in full.
   all, and a save is a command word (``op`` 2) after which 896 words come
   out on ``ctx_out``. A save of a coding lane waits in a slot of its own
   until the lane is idle, and meanwhile the port takes every word except a
-  command for that lane, except that a save of the other lane sent while
-  that lane codes too is held in the input register until its lane is
-  idle or the waiting save starts, and in the second case then waits in
-  the slot (interface, "Context port"). A load holds ``ctx_in``, and every
-  command behind it, until its lane is idle. Send a lane's load only when that lane is
-  idle, that is, before its first tile or after the last word of its save:
+  command for that lane. A save of the other lane sent while that lane
+  codes too is held in the input register until its lane is idle or the
+  waiting save starts, and in the second case then waits in the slot
+  (interface, "Context port"). A load holds ``ctx_in``, and every command
+  behind it, until its lane is idle. Send a lane's load only when that
+  lane is idle, that is, before its first tile or after the last word of its save:
   a load sent earlier holds the other lane's commands too, and with blocks
   alternating lanes both lanes can hang. At a tile boundary, save the
   finished tile before you load the next, which starts only once its load
