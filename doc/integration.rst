@@ -289,11 +289,11 @@ from stalling, and the interface document gives each protocol in full.
   waiting save starts, and in the second case then waits in the slot
   (interface, "Context port"). A load holds ``ctx_in``, and every command
   behind it, until its lane is idle. Send a lane's load only when that
-  lane is idle, that is, before its first tile or after the last word of its save:
-  a load sent earlier holds the other lane's commands too, and with blocks
-  alternating lanes both lanes can hang. At a tile boundary, save the
-  finished tile before you load the next, which starts only once its load
-  has ended.
+  lane is idle, that is, before its first tile or after the last word of
+  its save: a load sent earlier holds the other lane's commands too, and
+  with blocks alternating lanes both lanes can hang. At a tile boundary,
+  save the finished tile before you load the next, which starts only once
+  its load has ended.
 
 Register ring
 -------------
