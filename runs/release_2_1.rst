@@ -177,3 +177,16 @@ The route holder kept that route running and held B0's first ECO round
 of ``make signoff`` from 12:33. From those times the run could not end
 before this session's stop, so it was stopped by hand at 12:41, and the
 held round went on. It is not in the run table.
+
+``make signoff``'s A0 half (stage ends: synthesis 09:25, floorplan 09:28,
+placement 09:42, clock tree 09:50, global route 10:08, detailed route
+11:16, final report 11:25, timing ECO 12:08 and its report 12:16, beside
+C1's rounds) came out byte for byte A0 of the working build that was
+signed off (DEF ``09ecb955``, netlist ``0ec7ed77``). Its ECO printed
+``ECO: 48 cells added, 1 removed, 1 resized, 0 moved`` and ``ECO: 94 nets
+to route again``, as there. ``make signoff-a0-run`` under ``--release``
+printed ``PASS record 19 of 19 items``, ``SIGNOFF PASS esker_ec: 30
+passed; not applicable: frozen, antenna, rebuilt, levels`` at 12:48,
+``project checks a0: PASS`` and ``make signoff-a0-run: PASS``: setup
++17.9 / +192.9 / +271.8 ps at SS / TT / FF, hold +20.1 / +11.0 / +5.5 ps,
+154.48 mW at TT, IR drop 1.80%, clock nets within 70.4 / 64.2 / 61.5 ps.
