@@ -190,3 +190,16 @@ passed; not applicable: frozen, antenna, rebuilt, levels`` at 12:48,
 ``project checks a0: PASS`` and ``make signoff-a0-run: PASS``: setup
 +17.9 / +192.9 / +271.8 ps at SS / TT / FF, hold +20.1 / +11.0 / +5.5 ps,
 154.48 mW at TT, IR drop 1.80%, clock nets within 70.4 / 64.2 / 61.5 ps.
+
+Its B0 half, three ECO rounds on that final database (ends at 13:27,
+14:13 and 14:49; the first was held by the route holder from 12:33 to
+12:41), printed ``B0: 290 cells added, 0 removed, 195 resized``, ``B0: 20
+cells added, 0 removed, 5 resized`` and ``B0: 1 cells added, 0 removed, 0
+resized``. Each round's final database came out byte for byte that of the
+same round in the working build that was signed off (DEFs ``7a2e3c68``,
+``89597e65`` and ``fad3970c``; the last netlist ``f0e19f4b``). B0's
+sign-off run started at 14:50 and was stopped by hand before it ended, to
+keep this session's stop. So the run gave no verdict for B0 and no ``make
+signoff`` line. It is not in the run table. Both clean release runs are
+still to be made, each in a session of its own or side by side, with the
+route holder.
