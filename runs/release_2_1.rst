@@ -200,6 +200,31 @@ same round in the working build that was signed off (DEFs ``7a2e3c68``,
 ``89597e65`` and ``fad3970c``; the last netlist ``f0e19f4b``). B0's
 sign-off run started at 14:50 and was stopped by hand before it ended, to
 keep this session's stop. So the run gave no verdict for B0 and no ``make
-signoff`` line. It is not in the run table. Both clean release runs are
-still to be made, each in a session of its own or side by side, with the
-route holder.
+signoff`` line.
+
+B0's sign-off in the same clone
+-------------------------------
+
+The clone of ``af399be`` was kept with its build folder. At the start of
+the next session ``make signoff-b0-run``, the recipe that ``make
+signoff`` runs after B0's rounds, was run there by hand on B0's third
+round's final database (``fad3970c``), beside the release ``make
+signoff-c0`` below. It printed ``PASS record 20 of 20``, ``SIGNOFF PASS
+esker_ec_b0: 30 passed; not applicable: antenna, rebuilt, levels,
+faults``, ``project checks b0: PASS`` and ``make signoff-b0-run: PASS``
+after 43 minutes 39 seconds at 6 threads. Its figures are those of B0's
+sign-off in the working build (``context_port.rst``): setup +12.5 /
++192.8 / +272.1 ps at SS / TT / FF, hold +18.8 / +9.9 / +4.0 ps, 154.51
+mW at TT, IR drop 1.80%, 54,385 placed cells, 507 cells changed, no DRC
+violation, worst data pin transition 135 ps at SS (limit 140), clock nets
+within 70.3 / 64.1 / 61.5 ps (limit 80).
+
+So A0 and B0 of the repaired RTL are signed off from the stages of one
+clean ``make signoff``, whose last recipe ran again in the same build
+after the stop; the run printed no ``make signoff`` line of its own. Its
+commit and the head of release 2.1 give the same recipes
+(``scripts/recipe_closure.py signoff``: ``19 targets ... 46 variables, 0
+differ: PASS``), and ``git diff --stat af399be`` over ``Makefile``,
+``flow/``, ``constraints/``, ``rtl/``, ``tb/``, ``design.json``,
+``eco/b0.tcl``, ``scripts/``, ``tests/`` and ``signoff/`` lists nothing;
+of ``runs/signoff.csv`` only C1's two rows changed.

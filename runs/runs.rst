@@ -449,6 +449,14 @@ A dash marks a figure that the run did not reach.
      - -
      - 0 (router, finished database), DRC check passes
      - 11 keep-outs, 2 held nets released; 61 nets rerouted; worst data pin at SS 125.8 ps; 79.10 mW
+   * - ``make signoff`` in a clean clone of ``af399be`` (A0, and B0's three rounds), its stopped B0 sign-off run made again there with ``make signoff-b0-run``
+     - A0 and B0 final databases byte for byte the working build's; SIGNOFF PASS under ``--release`` for A0 (30 checks) and B0 (30 checks); project checks pass for both
+     - +17.9 (A0), +12.5 (B0)
+     - 0
+     - +5.5 (A0), +4.0 (B0)
+     - -
+     - 0 (router), DRC check passes
+     - B0: 54,385 placed cells, 507 changed; 154.51 mW; IR drop 1.80%; clock nets within 70.3 ps
 
 Records
 -------
