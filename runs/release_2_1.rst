@@ -228,3 +228,13 @@ differ: PASS``), and ``git diff --stat af399be`` over ``Makefile``,
 ``flow/``, ``constraints/``, ``rtl/``, ``tb/``, ``design.json``,
 ``eco/b0.tcl``, ``scripts/``, ``tests/`` and ``signoff/`` lists nothing;
 of ``runs/signoff.csv`` only C1's two rows changed.
+
+In the same clone, ``make view-set`` and ``make readback-set`` with
+``make views``' arguments for A0 (``VIEW_VARIANT=eco``) and for B0
+(``VIEW_VARIANT=b0_3``) then wrote each revision's views, one corner a
+session, from the release sign-off runs' parasitics, and read them back:
+``readback a0: PASS`` and ``readback b0: PASS``, each with the flat
+block's outputs equal to its sign-off run's at SS, TT and FF and 10, 22
+and 12 interface rows within tolerance at SS, TT and FF, none failed. No
+setup row of the views is more than 1.0 ps (A0) or 1.1 ps (B0) optimistic
+against the flat block.
