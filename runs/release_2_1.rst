@@ -1,10 +1,11 @@
 Release 2.1 runs
 ================
 
-Release 2.1's sign-off is one clean ``make signoff-c0`` that builds C0 and
-C1 and signs both off under ``--release`` with their project checks. This
-record holds what was run toward it. The release run itself has not been
-made.
+Release 2.1's sign-off is one clean ``make signoff``, which builds A0 and
+B0, and one clean ``make signoff-c0``, which builds C0 and C1; each signs
+its two revisions off under ``--release`` with their project checks. This
+record holds what was run toward them and the release runs themselves
+("B0's sign-off in the same clone" and "The release make signoff-c0").
 
 What make signoff reads
 -----------------------
@@ -238,3 +239,48 @@ block's outputs equal to its sign-off run's at SS, TT and FF and 10, 22
 and 12 interface rows within tolerance at SS, TT and FF, none failed. No
 setup row of the views is more than 1.0 ps (A0) or 1.1 ps (B0) optimistic
 against the flat block.
+
+The release make signoff-c0
+---------------------------
+
+One ``make signoff-c0`` was started at 15:36 in a clean clone of
+``c66af04`` with its own empty build folder, at the pinned thread counts,
+with ``scripts/route_hold.sh`` beside it. A ``make signoff`` started in a
+second clean clone two minutes later was stopped by hand in its
+synthesis at 15:38: the route-class stages of both runs (two detailed
+routes, two timing ECOs, B0's three rounds and C1's routing rounds) would
+have had to run one at a time under the route holder, which would not
+have ended before this session's stop. A0 and B0 stand on the
+``af399be`` run above. Beside ``make signoff-c0`` ran B0's sign-off and
+A0's and B0's views in the ``af399be`` clone, a rebuild of ``v2.0`` to
+its clock tree (``context_port.rst``, "A0's clock tree against release
+2.0's"), and a run of ``.ci/run`` in a clean clone with an empty home
+(passed, 25 minutes).
+
+C0's flow to its routed database took 6,683 s by the flow's own stage
+table (synthesis 239 s, floorplan 165, placement 930, clock tree 437,
+global route 994, detailed route 3,354, final report 490); the detailed
+route peaked at 23.5 GB and ended with no marker. The timing ECO (``make
+c0-eco``) then logged what the working build's did
+(``context_port.rst``): ``ECO: before repair, on sign-off parasitics``
+with worst slack max 3.4 and min -1.4 ps, ``ECO: 33 registers moved to a
+nearer leaf``, the split of ``clknet_3_7__leaf_ring_clk`` by
+``clkbuf_split_0``, ``ECO: 49 cells added, 0 removed, 3 resized, 0
+moved`` and ``ECO: 109 nets to route again``. Its first attempt stopped
+on ``DRT-1231`` at ``spare_19_SDFHx1_1/SE`` and its second routed clean
+(markers by pass 665, 48, 34, 2, 1, 1, 0; ``ECO: detailed route left no
+markers``). C0's final database was written at 18:43 (DEF ``cfd26dec``,
+netlist ``32901633``); the ECO's start database came out byte for byte
+the copy kept from the working build's C0 ECO runs.
+
+C0's lane (``make signoff-c0-run``, 18:50 to 19:39) printed ``PASS record
+19 of 19``, ``SIGNOFF PASS esker_ec_c0: 31 passed; not applicable:
+antenna, rebuilt, levels`` after 34 minutes at 6 threads, ``project
+checks c0: PASS`` and ``make signoff-c0-run: PASS``. Its figures are
+those of C0's sign-off in the working build: setup +19.8 / +201.3 /
++276.7 ps at SS / TT / FF, hold +18.7 / +11.2 / +4.9 ps, 79.10 mW at TT,
+IR drop 1.01%, 59,556 placed cells, 7,938.1 um2 of cells, no DRC
+violation, worst data pin transition 125.8 ps at SS (limit 140), worst
+clock-pin transition 26.8 ps at TT (limit 60), clock nets within 62.0 /
+53.0 / 50.9 ps (limit 80).
+
