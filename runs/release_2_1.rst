@@ -284,3 +284,9 @@ violation, worst data pin transition 125.8 ps at SS (limit 140), worst
 clock-pin transition 26.8 ps at TT (limit 60), clock nets within 62.0 /
 53.0 / 50.9 ps (limit 80).
 
+
+``make c0-views`` and ``make c0-views-readback`` in the same build, on
+that database and sign-off run, beside C1's lane, printed ``readback c0:
+PASS``: the flat block's outputs equal to the sign-off run's at SS, TT
+and FF, and 10, 22 and 12 interface rows within tolerance, none failed;
+no setup row of the views is more than 1.1 ps optimistic.
