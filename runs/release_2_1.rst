@@ -290,3 +290,26 @@ that database and sign-off run, beside C1's lane, printed ``readback c0:
 PASS``: the flat block's outputs equal to the sign-off run's at SS, TT
 and FF, and 10, 22 and 12 interface rows within tolerance, none failed;
 no setup row of the views is more than 1.1 ps optimistic.
+
+C1's lane (``make signoff-c1``, from 18:50) copied C1's RTL, synthesized
+it and patched C0's final database as the working build did (``C1 patch:
+register u_input.error_event\[2\]$_SDFF_PP0_ on spare_2_SDFHx1_0`` and
+``... u_regs.errors\[3\]$_SDFF_PP0_ on spare_40_SDFHx1_0``). Its routing
+rounds repeated the working build's rounds 1 to 5 (``context_port.rst``,
+"C1 with corner-spacing markers kept out first"): ``_06650_`` released
+after round 1, finished-database markers on patched nets 10, 1, 1 and 0
+from round 2, 11 keep-outs, ``_28492_`` released after round 4, when
+its pair with ``c1_error_event_q2_n`` came back, and ``C1 routing: no marker on a patched net after round 5``.
+C1's final database is DEF ``104cd1d5``, netlist ``c08356cf``.
+``signoff run signoff/esker_ec_c1.toml --release`` then printed ``SIGNOFF
+PASS esker_ec_c1: 31 passed; not applicable: antenna, rebuilt, levels``
+at 20:29, after 32 minutes at 6 threads, with C1's figures of the working
+build: setup +19.8 / +201.3 / +276.7 ps at SS / TT / FF, hold +18.7 /
++11.2 / +4.8 ps, 79.10 mW at TT, IR drop 1.01%, 59,556 placed cells, 61
+nets rerouted, 2 cells added and 4 removed by the frozen check's count,
+no DRC violation, worst data pin transition 125.8 ps at SS (limit 140),
+worst clock-pin transition 26.9 ps at TT (limit 60), clock nets within
+62.2 / 53.0 / 50.9 ps (limit 80). ``project checks c1: PASS`` and
+``make signoff-c1-run: PASS`` followed, and the run ended at 20:49 with
+``make signoff-c0: C0 and C1 PASS``, 5 hours 13 minutes after its start.
+

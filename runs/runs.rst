@@ -457,6 +457,14 @@ A dash marks a figure that the run did not reach.
      - -
      - 0 (router), DRC check passes
      - B0: 54,385 placed cells, 507 changed; 154.51 mW; IR drop 1.80%; clock nets within 70.3 ps
+   * - Release ``make signoff-c0`` in a clean clone of ``c66af04`` (C0 and C1)
+     - C0 and C1 final databases; SIGNOFF PASS under ``--release`` for C0 (31 checks) and C1 (31 checks); project checks pass for both; views read back
+     - +19.8 (C0, C1)
+     - 0
+     - +4.9 (C0), +4.8 (C1)
+     - -
+     - 0 (router), DRC check passes
+     - C0 flow 6,683 s to the routed database, detailed route 23.5 GB; 59,556 placed cells; 79.10 mW; IR drop 1.01%; C1 in five routing rounds
 
 Records
 -------
