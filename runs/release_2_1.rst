@@ -313,3 +313,13 @@ worst clock-pin transition 26.9 ps at TT (limit 60), clock nets within
 ``make signoff-c1-run: PASS`` followed, and the run ended at 20:49 with
 ``make signoff-c0: C0 and C1 PASS``, 5 hours 13 minutes after its start.
 
+
+``make c1-views`` and ``make c1-views-readback`` in the same build, on
+C1's final database and release sign-off run, then printed ``readback c1:
+PASS``: the flat block's outputs equal to the sign-off run's at SS, TT
+and FF, and 10, 22 and 12 interface rows within tolerance, none failed;
+no setup row of the views is more than 1.1 ps optimistic.
+
+Release 2.1 is therefore made: A0, B0, C0 and C1 of the repaired RTL are
+signed off under ``--release`` by clean runs, with every project check
+passed and their views read back.
