@@ -41,7 +41,7 @@ of the plan against the built design.
      - The B0 sign-off run and the SDC-value script, seen to fail once on an
        SDC with 5 ps. For A0 the script (``make sdc-values``) holds both
        modes' SDCs to 5 ps and 200 ps, and it failed on a copy with 10 ps.
-       The B0 run is not made yet.
+       B0's sign-off runs are made and pass (``runs/release_2_1.rst``).
    * - R3
      - A core reset breaks the register handshake. A read acknowledged at
        R0 + 4.4 ns is cleared by a core reset at R0 + 7 ns, and the ring then
